@@ -17,7 +17,7 @@ Findings R1 to R10 come from the first review and S1 to S4 from the second.
 Findings C1 to C6 come from a review of the changes made after those two
 (``LANES = 2``, the claim rule, the report queue reserve and staging, the
 ``SET_MAP`` scan and the filter port priority). They were found after RTL
-freeze and are open, so their fix column gives the planned fix.
+freeze, and the fixes of C1 and C2 are the RTL changes made since.
 
 .. list-table::
    :header-rows: 1
@@ -142,25 +142,33 @@ freeze and are open, so their fix column gives the planned fix.
        at w = 5, free space never reaches 8 again, so no command runs, not
        even the ``SET_REPORT`` that would stop the reports.
      - serious
-     - Open. Planned: admit a leaf report only with 11 or more free words.
-     - none yet (a bench case with a slow sink is planned)
+     - A leaf report is admitted only with at least 11 free queue words, its
+       own 3 and the 8 a command needs. Staged reports and acknowledgments
+       not yet written count as taken, so reports alone leave a command its
+       8 words.
+     - bench ``reports`` (sink ready one cycle in 128, 16 leaves at w = 5,
+       then SET_REPORT and READ_STATUS), which fails on the frozen RTL
    * - C2
      - A ``READ_STATE`` acknowledgment is written after its read, which can
        wait behind a 16-leaf burst. Reports admitted meanwhile can leave fewer
        than its 2 words free.
      - serious
-     - Open. Planned: the fix of C1, or words of an acknowledgment counted as
-       taken when the command executes.
-     - none yet
+     - The 2 words of an acknowledgment are counted as taken when its command
+       executes, so reports admitted while the read waits cannot use them.
+       This was already so in the frozen RTL. With the rule of C1 at most
+       122 of the 128 words are taken.
+     - bench ``reports`` (READ_STATE timed into a burst with 111 to 118
+       words queued)
    * - C3
      - The ``SET_MAP`` scan takes about 18 cycles, longer than a round. Two
        maps sent back to back can compare the second against the wrong
        active map and restart a leaf twice.
      - serious
-     - Open. Planned: keep per-leaf masks of enabled subcarriers and decide
-       restarts at the copy by comparing pending and active masks.
-     - bench ``reconfig`` sends map rewrites one at a time; the back-to-back
-       case is planned
+     - Not a fault of the design as built. Once a copy falls inside a scan,
+       the scan compares against the pending map alone (``scan_copied`` in
+       ``cte_config``), so the restart set is exact. No RTL change.
+     - bench ``reconfig`` sends two maps back to back in three timings
+       against a round boundary
    * - C4
      - A close 8 cycles after another is refused the claim, because the first
        is still in the filter unit, and its correction comes about 11 to 12
@@ -174,13 +182,15 @@ freeze and are open, so their fix column gives the planned fix.
        cycles and reports come at least 5 cycles apart. Its drop path cannot
        be reached by any test.
      - minor
-     - Open. Planned: one staging entry, or the path documented as
-       unreachable.
-     - none
+     - The two entries are kept. The Weiser-CTE Specification, section 3.6,
+       shows that at most one is busy at a time, so the drop for busy staging
+       cannot occur.
+     - none (the path cannot be reached)
    * - C6
      - The specification gave the 16-leaf burst latency at the
        ``LANES = 4`` snapshot rate only.
      - minor
-     - Open. The figure at ``LANES = 2`` (about 157 cycles by the plan's
-       occupancy) is to be measured in the bench.
-     - none yet
+     - Measured at ``LANES = 2``: 150 to 183 cycles from the last closing
+       record to the last correction, 154 typical, against a bench bound of
+       249 (16 closes at one per 16 cycles, less 15, plus 8).
+     - bench ``latency`` (four bursts at different snapshot phases)

@@ -350,9 +350,9 @@ order unknown opcode (1), wrong length (2) and out of range (3), with a beat
 count that saturates at three.
 
 A command executes when its acknowledgment has a slot and at least 8 queue
-words are free. The 8 words are the acknowledgment's own 2, 3 for a leaf
-report that arrives in the same cycle and 3 kept for the next report. The
-check uses registers only, so ``report_valid`` stays off the command path.
+words are free. The 8 words are the acknowledgment's own 2 and 3 for a leaf
+report admitted in the same cycle, and 3 more are kept as margin. The check
+uses registers only, so ``report_valid`` stays off the command path.
 The pending registers are written at the edge at which the command executes,
 and the acknowledgment is written to the queue after it. The execution delay
 after the final beat is accepted is listed below.
@@ -367,10 +367,12 @@ other          two edges later
 
 The SET_MAP scan compares the new map with both the active and the pending
 map. A map that is changed and then changed back before the boundary
-therefore restarts nothing. The unit executes at most one command per two
-cycles, and a READ_STATE holds later commands until the filter unit answers.
-A READ_STATUS returns the counter as it stands at the edge at which the
-command executes.
+therefore restarts nothing. Once a copy has happened during a scan, the scan
+compares against the pending map alone, so two maps sent back to back
+restart a leaf only where its set of enabled subcarriers changes at a copy.
+The unit executes at most one command per two cycles, and a READ_STATE holds
+later commands until the filter unit answers. A READ_STATUS returns the
+counter as it stands at the edge at which the command executes.
 
 Pending values are copied to the active registers at the end of the cycle in
 which the integrator flags a round boundary. A command that executes at that
@@ -379,9 +381,28 @@ same edge is not copied. It waits for the next boundary.
 The report queue (``u_command.u_report_queue``) is a 128-word FIFO in the
 128x64 SRAM. Leaf report words win its single port, and acknowledgment
 writes and drain reads alternate when both wait. The words of one packet are
-written back to back. Leaf reports enter a two-entry staging buffer, and a
-report is dropped and counted when fewer than 3 queue words are free or both
-staging entries are busy, because the leaf path never stalls.
+written back to back.
+
+Queue words are counted as taken before they are written. The 3 words of a
+leaf report are taken when it enters staging and the words of an
+acknowledgment when its command executes, and both stay taken until the
+drain reads them. A leaf report is admitted only when at least 11 words are
+free, its own 3 and the 8 that a command needs. Otherwise it is dropped and
+counted, because the leaf path never stalls. Reports alone therefore leave
+at least 8 words free, so a slow sink delays commands but cannot stop them,
+even with every leaf reporting. At most 122 words are taken at
+any time, 120 and the 2 of an acknowledgment.
+
+A READ_STATE acknowledgment is written only after its read, which can wait
+behind a 16-leaf burst. Its 2 words were taken when the command executed, so
+reports admitted in the meantime cannot use them and the acknowledgment
+always finds room.
+
+Leaf reports enter a two-entry staging buffer in front of the queue. A
+staged report is written within 5 cycles, its 3 words behind at most the
+second word of an acknowledgment, and consecutive reports leave the filter
+unit at least 5 cycles apart. At most one entry is therefore busy at a time,
+and the drop for busy staging entries cannot occur.
 
 The drain keeps at most 4 words in reads in flight and its flop buffer, and
 derives ``rpt_tlast`` from the type byte of each header word. ``rpt_tready``

@@ -54,6 +54,7 @@ module cte_report_writer (
     localparam logic [7:0] QUEUE_WORDS    = 8'd128;
     localparam logic [7:0] REPORT_WORDS   = 8'd3;
     localparam logic [7:0] ACK_RESERVE    = 8'd2;
+    localparam logic [7:0] COMMAND_WORDS  = ACK_RESERVE + REPORT_WORDS + REPORT_WORDS;
 
     logic [7:0]        allocated;
     logic [7:0]        allocation;
@@ -89,16 +90,19 @@ module cte_report_writer (
     // Space accounting
     // =======================================================================
 
-    // Words are counted from their allocation until the drain reads them
-    assign report_fits = allocated <= QUEUE_WORDS - REPORT_WORDS;
+    // Words count from their allocation until the drain reads them, so staged
+    // reports and unwritten acknowledgments are included. A report must leave
+    // the words of a command free, or a slow sink could hold every command,
+    // even the SET_REPORT that stops the reports. Staging is never full,
+    // because reports come at least 5 cycles apart, and its check is a guard.
+    assign report_fits = allocated <= QUEUE_WORDS - COMMAND_WORDS - REPORT_WORDS;
     assign report_accept = report_valid & report_fits & (staging_count != 2'd2);
     assign report_drop = report_valid & ~report_accept;
 
-    // An acknowledgment needs its own two words, three for a report in the
-    // same cycle and three more kept for the next report, because reports
-    // cannot wait. The check uses registers only, so report_valid does not
-    // reach the command path.
-    assign ack_fits = allocated <= QUEUE_WORDS - ACK_RESERVE - REPORT_WORDS - REPORT_WORDS;
+    // An acknowledgment needs its own two words and three for a report in the
+    // same cycle, and three more are kept as margin. The check uses registers
+    // only, so report_valid does not reach the command path.
+    assign ack_fits = allocated <= QUEUE_WORDS - COMMAND_WORDS;
     assign ack_accept = ~ack_valid & ack_fits;
 
     assign ack_words = (ack_read_state | ack_read_status) ? 2'd2 : 2'd1;

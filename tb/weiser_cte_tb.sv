@@ -44,11 +44,18 @@ module weiser_cte_tb;
     // A set of 16 subcarriers at 32 cycles each (LANES = 2), a bound that LANES = 4 also meets
     localparam int SET_LIMIT      = 16 * 32;
 
+    // The leaf queue retires at least one close per 16 cycles, so the last of 16
+    // closes in a round is retired within 256 cycles of the first close record,
+    // 15 records ahead of its own, and its correction follows within the 8
+    // cycles of the fast path
+    localparam int BURST_LIMIT    = 16 * 16 - 15 + 8;
+
     localparam int RPT_READY   = 0;
     localparam int RPT_LOW     = 1;
     localparam int RPT_PATTERN = 2;
     localparam int RPT_RANDOM  = 3;
     localparam int RPT_TAKE    = 4;
+    localparam int RPT_SLOW    = 5;
 
     // rpt_tready 1,1,0,1,0,0 from bit 0
     localparam logic [5:0] RPT_STALLS = 6'b001011;
@@ -60,12 +67,15 @@ module weiser_cte_tb;
     } beat_t;
 
     typedef struct packed {
+        logic        executed;
+        logic [15:0] limit;
         logic        special;
         logic        last;
         logic [63:0] word;
     } ack_t;
 
     typedef struct packed {
+        logic        burst;
         logic        timed;
         logic [3:0]  leaf;
         logic [31:0] freq;
@@ -172,12 +182,15 @@ module weiser_cte_tb;
     int           snap_idle = 0;
     int           cmd_idle = 0;
     logic         rec_mark = 1'b0;
+    logic         rec_burst = 1'b0;
     logic         rec_sync = 1'b0;
+    logic         cmd_stamp = 1'b0;
     logic         sync_seen = 1'b0;
 
     int           rpt_mode = RPT_READY;
     int           rpt_take = 0;
     int           rpt_phase = 0;
+    int           rpt_tick = 0;
     logic [15:0]  rpt_lfsr = 16'hACE1;
 
     // Reset shadow of the synchronizer
@@ -201,6 +214,8 @@ module weiser_cte_tb;
     logic         drop_read_valid = 1'b0;
     logic [63:0]  drop_read = '0;
     int           drops_minimum = 0;
+    int           records_since_reset = 0;
+    int           command_stamps[$];
 
     // Report stream packet state
     localparam int PACKET_IDLE   = 0;
@@ -219,11 +234,14 @@ module weiser_cte_tb;
 
     // Figures
     int           close_stamps[$];
+    int           burst_stamps[$];
     int           set_stamps[$];
     int           rec_offered = 0;
     int           rec_accepted = 0;
     int           latency_max = -1;
     int           latency_count = 0;
+    int           burst_max = -1;
+    int           burst_count = 0;
     int           corrections_seen = 0;
     int           acks_seen = 0;
     int           figures = 0;
@@ -321,7 +339,9 @@ module weiser_cte_tb;
         end
         if (rec_take) begin
             rec_busy = 1'b0;
+            records_since_reset++;
             if (rec_mark) close_stamps.push_back(cycle);
+            if (rec_burst) burst_stamps.push_back(cycle);
             if (rec_sync) sync_seen = 1'b1;
         end
 
@@ -338,8 +358,10 @@ module weiser_cte_tb;
             end
         end
 
+        // Records accepted up to a command's last word, for its execution check
         if (cmd_take) begin
             cmd_busy = 1'b0;
+            if (cmd_stamp) command_stamps.push_back(records_since_reset);
         end
 
         // Report stream: a stalled word must stay until taken
@@ -388,9 +410,11 @@ module weiser_cte_tb;
             RPT_LOW:     rpt_tready = 1'b0;
             RPT_PATTERN: rpt_tready = RPT_STALLS[rpt_phase];
             RPT_RANDOM:  rpt_tready = rpt_lfsr[0] | rpt_lfsr[3];
+            RPT_SLOW:    rpt_tready = rpt_tick == 0;
             default:     rpt_tready = rpt_take > 0;
         endcase
         rpt_phase = (rpt_phase + 1) % 6;
+        if (rpt_mode == RPT_SLOW) rpt_tick = (rpt_tick + 1) % (rpt_take > 0 ? rpt_take : 1);
         rpt_lfsr = {rpt_lfsr[0] ^ rpt_lfsr[2] ^ rpt_lfsr[3] ^ rpt_lfsr[5], rpt_lfsr[15:1]};
 
         if (!rec_busy) begin
@@ -408,6 +432,7 @@ module weiser_cte_tb;
                     rec_tuser = item.argument[3:0];
                     rec_mark = item.argument[8];
                     rec_sync = item.argument[9];
+                    rec_burst = item.argument[10];
                     rec_tvalid = 1'b1;
                     rec_busy = 1'b1;
                 end
@@ -447,6 +472,7 @@ module weiser_cte_tb;
                 else begin
                     cmd_tdata = item.data[63:0];
                     cmd_tlast = item.argument[0];
+                    cmd_stamp = item.argument[1];
                     cmd_tvalid = 1'b1;
                     cmd_busy = 1'b1;
                 end
@@ -472,9 +498,35 @@ module weiser_cte_tb;
             drop_read_valid = 1'b1;
             if (last != expected.last) fail($sformatf("rpt_tlast %b on the counter word", last));
         end
+        else if (expected.executed) begin
+            executed_within(word, last, expected);
+        end
         else if (word != expected.word || last != expected.last) begin
             fail($sformatf("acknowledgment word expected %h last %b, seen %h last %b",
                            expected.word, expected.last, word, last));
+        end
+    endfunction
+
+    // Counter 0 read by a READ_STATUS stands at the edge at which the command
+    // executed. Records arrive once per cycle while it waits, so the count
+    // tells how long it waited after its last word.
+    function automatic void executed_within(input logic [63:0] word, input logic last,
+                                            input ack_t expected);
+        int stamp;
+        longint waited;
+
+        if (last != expected.last) fail($sformatf("rpt_tlast %b on the counter word", last));
+        if (command_stamps.size() == 0) begin
+            fail("execution check without a stamped command");
+            return;
+        end
+        stamp = command_stamps.pop_front();
+        waited = longint'(word) - longint'(stamp);
+        $display("READ_STATUS executed %0d records after its last word (limit %0d)",
+                 waited, expected.limit);
+        if (word[63:32] != '0 || waited < 0 || waited > longint'(expected.limit)) begin
+            fail($sformatf("READ_STATUS read counter 0 as %0d, %0d records were accepted by its last word, limit %0d",
+                           word, stamp, expected.limit));
         end
     endfunction
 
@@ -558,6 +610,23 @@ module weiser_cte_tb;
         if (leaf != expected.leaf || freq != expected.freq || clock != expected.clock) begin
             fail($sformatf("correction expected leaf %0d freq %h clock %h, seen leaf %0d freq %h clock %h",
                            expected.leaf, expected.freq, expected.clock, leaf, freq, clock));
+        end
+
+        // The last correction of a burst of closes, counted from its record
+        if (expected.burst) begin
+            if (burst_stamps.size() == 0) begin
+                fail("burst correction without an accepted closing record");
+            end
+            else begin
+                latency = (cycle - 1) - burst_stamps.pop_front();
+                burst_count++;
+                if (latency > burst_max) burst_max = latency;
+                $display("burst of closes: last correction leaf %0d latency %0d cycles", leaf, latency);
+                if (latency > BURST_LIMIT) begin
+                    fail($sformatf("burst correction latency %0d cycles over the limit of %0d",
+                                   latency, BURST_LIMIT));
+                end
+            end
         end
 
         // corr_valid seen at this edge rose after the previous one
@@ -693,6 +762,9 @@ module weiser_cte_tb;
         packet_state = PACKET_IDLE;
         snap_in_packet = 1'b0;
         close_stamps.delete();
+        burst_stamps.delete();
+        command_stamps.delete();
+        records_since_reset = 0;
         set_stamps.delete();
     endfunction
 
@@ -711,14 +783,14 @@ module weiser_cte_tb;
         end
     endtask
 
-    task automatic wait_until_done(input logic [2:0] what);
+    task automatic wait_until_done(input logic [2:0] what, input int limit);
         int waited;
 
         waited = 0;
         while (!outputs_done(what)) begin
             @(posedge clk);
             waited++;
-            if (waited > DONE_TIMEOUT) begin
+            if (waited > limit) begin
                 fail($sformatf("outputs missing after %0d cycles: %0d acknowledgment words, %0d corrections, %0d reports",
                                waited, ack_expect.size(), corr_expect.size(), report_expect.size()));
                 if (ack_expect.size() > 0) fail($sformatf("next acknowledgment word %h", ack_expect[0].word));
@@ -737,7 +809,7 @@ module weiser_cte_tb;
         string intervals;
         real   set_cycles;
 
-        wait_until_done(3'b111);
+        wait_until_done(3'b111, DONE_TIMEOUT);
         repeat (SETTLE_CYCLES) @(posedge clk);
 
         if (ack_expect.size() > 0) fail($sformatf("%0d acknowledgment words never came", ack_expect.size()));
@@ -799,6 +871,14 @@ module weiser_cte_tb;
             end
             else begin
                 $display("FIGURE correction_latency %0d", latency_max);
+            end
+        end
+        if (figures[3]) begin
+            if (burst_count == 0) begin
+                fail("no burst of closes measured");
+            end
+            else begin
+                $display("FIGURE burst_latency %0d", burst_max);
             end
         end
 
@@ -888,12 +968,15 @@ module weiser_cte_tb;
                 // Expected outputs
                 OP_EXP_ACK: begin
                     ack.special = argument[1];
+                    ack.executed = argument[2];
+                    ack.limit = argument[23:8];
                     ack.last = argument[0];
                     ack.word = data[63:0];
                     ack_expect.push_back(ack);
                 end
                 OP_EXP_CORR: begin
                     expected_correction.timed = argument[4];
+                    expected_correction.burst = argument[5];
                     expected_correction.leaf = argument[3:0];
                     expected_correction.freq = data[63:32];
                     expected_correction.clock = data[31:0];
@@ -911,11 +994,13 @@ module weiser_cte_tb;
                 // Waiting
                 OP_WAIT_CYCLES: repeat (int'(argument)) @(posedge clk);
                 OP_WAIT_SENT: wait_until_sent(argument[2:0]);
-                OP_WAIT_DONE: wait_until_done(argument[2:0]);
+                OP_WAIT_DONE: wait_until_done(argument[2:0],
+                                              argument[23:8] == '0 ? DONE_TIMEOUT : int'(argument[23:8]));
 
                 OP_RPT_MODE: begin
                     rpt_mode = int'(argument[3:0]);
                     rpt_take = int'(argument[23:8]);
+                    rpt_tick = 0;
                 end
 
                 // Reset, asserted half a period after an edge

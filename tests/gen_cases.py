@@ -28,21 +28,24 @@ MASK64 = (1 << 64) - 1
 
 # op    argument                                data
 # 00    watchdog in cycles
-# 01    [3:0] index, [8] timed close, [9] sync  record
+# 01    [3:0] index, [8] timed close, [9] sync, record
+#       [10] last close of a burst
 # 02    idle cycles on rec_
 # 03    [4:0] tuser, [5] tlast                  snapshot beat
 # 04    idle cycles on snap_
-# 05    [0] tlast                               command word
+# 05    [0] tlast, [1] stamp                    command word
 # 06    idle cycles on cmd_
 # 07    [15:0] count, [19:16] first index       shape and state of RecordSource
 # 08    [4:0] tuser, [15:8] beats               pool packet number
 # 10    cycles
 # 11    streams (1 rec, 2 snap, 4 cmd)
-# 12    outputs (1 acks, 2 corrections, 4 reports)
-# 20    [0] tlast, [1] counter 4 word           acknowledgment word
-# 21    [3:0] leaf, [4] timed                   {freq, clock}
+# 12    [2:0] outputs (1 acks, 2 corrections,
+#       4 reports), [23:8] cycle limit
+# 20    [0] tlast, [1] counter 4 word,          acknowledgment word
+#       [2] counter 0 at execution, [23:8] limit
+# 21    [3:0] leaf, [4] timed, [5] burst end    {freq, clock}
 # 22    [3:0] leaf, [4] droppable               {word 2, word 1}
-# 30    [3:0] rpt_tready mode, [23:8] count
+# 30    [3:0] rpt_tready mode, [23:8] count or period
 # 40    [0] after the sync record
 # 41    [15:0] hold cycles, [18:16] streams with a beat waiting
 # 50    least number of dropped reports
@@ -85,10 +88,12 @@ RPT_LOW     = 1
 RPT_PATTERN = 2
 RPT_RANDOM  = 3
 RPT_TAKE    = 4
+RPT_SLOW    = 5
 
 FIGURE_RECORD_RATE     = 1
 FIGURE_SNAPSHOT_CYCLES = 2
 FIGURE_LATENCY         = 4
+FIGURE_BURST           = 8
 
 # Estimates used only to order model calls between streams. A set is given
 # the LANES = 2 time, so the k guard also holds at that size.
@@ -310,6 +315,7 @@ class Case:
         self.clock = {STREAM_REC: 0, STREAM_SNAP: 0, STREAM_CMD: 0}
 
         self.timed = False
+        self.burst = False
         self.expect_corrections = True
         self.expect_reports = True
         self.droppable = False
@@ -351,7 +357,7 @@ class Case:
         item.draw = draw
         item.sync = sync
         item.flags = dict(corr=self.expect_corrections, report=self.expect_reports,
-                          drop=self.droppable, timed=self.timed)
+                          drop=self.droppable, timed=self.timed, burst=self.burst)
         if model:
             item.call = (index, phase, timing, error, signal)
         self.clock[STREAM_REC] = item.time + 1
@@ -428,23 +434,28 @@ class Case:
     # -----------------------------------------------------------------------
 
     def command(self, words, gaps=None, ack_words=None, special=False, model=True, neutral=False,
-                tlast=True):
+                tlast=True, execute=None, limit=None):
         """One command packet. neutral marks a packet whose answer and effect do not
-        depend on where it lands among records and snapshots."""
+        depend on where it lands among records and snapshots. execute places a
+        packet whose landing the scenario fixes with idle cycles: the model takes
+        it that many cycles after its last word. limit checks the counter word of
+        a READ_STATUS of counter 0 against the records accepted by the last word."""
         item = self._item(STREAM_CMD)
         item.kind = "command"
         item.special = special
         item.ack_words = ack_words
-        item.neutral = neutral
+        item.neutral = neutral or execute is not None
+        item.limit = limit
         time = item.time
         for position, word in enumerate(words):
             last = 1 if (tlast and position == len(words) - 1) else 0
-            item.lines.append((OP_CMD, last, word & MASK64))
+            stamp = 2 if (last and limit is not None) else 0
+            item.lines.append((OP_CMD, last | stamp, word & MASK64))
             time += 1
             if gaps and position in gaps:
                 item.lines.append((OP_CMD_IDLE, gaps[position], 0))
                 time += gaps[position]
-        item.time = time - 1
+        item.time = time - 1 + (execute or 0)
         self.clock[STREAM_CMD] = time
         if model:
             item.call = list(words)
@@ -498,7 +509,8 @@ class Case:
         burst = []
         for item in self.items + [None]:
             plain = (item is not None and item.kind == "record" and item.draw is not None
-                     and not item.sync and not (item.corrections and item.flags["timed"]))
+                     and not item.sync and not (item.corrections and item.flags["timed"])
+                     and not self._burst_end(item))
             if burst and not (plain and item.draw[0] == burst[-1].draw[1]
                               and item.draw[2] == burst[-1].draw[2]
                               and item.index == (burst[-1].index + 1) % 16 and len(burst) < 0xFFFF):
@@ -511,7 +523,8 @@ class Case:
                 burst.append(item)
             elif item.kind == "record":
                 mark = 1 if (item.corrections and item.flags["timed"]) else 0
-                argument = item.index | mark << 8 | (1 << 9 if item.sync else 0)
+                argument = (item.index | mark << 8 | (1 << 9 if item.sync else 0)
+                            | (1 << 10 if self._burst_end(item) else 0))
                 self.emit(OP_REC, argument, item.data)
             else:
                 for line in item.lines:
@@ -522,12 +535,17 @@ class Case:
                 for position, word in enumerate(item.acks[:count]):
                     tlast = 1 if position == len(item.acks) - 1 else 0
                     special = 1 if (item.special and position == 1) else 0
-                    expectations.append((OP_EXP_ACK, tlast | special << 1, word))
+                    executed = 1 if (item.limit is not None and position == 1) else 0
+                    limit = item.limit if executed else 0
+                    expectations.append((OP_EXP_ACK, tlast | special << 1 | executed << 2
+                                         | limit << 8, word))
             if item.kind == "record":
                 if item.flags["corr"]:
-                    for leaf, freq, clock in item.corrections:
+                    for number, (leaf, freq, clock) in enumerate(item.corrections):
                         timed = 1 if item.flags["timed"] else 0
-                        expectations.append((OP_EXP_CORR, leaf | timed << 4,
+                        burst = 1 if (self._burst_end(item)
+                                      and number == len(item.corrections) - 1) else 0
+                        expectations.append((OP_EXP_CORR, leaf | timed << 4 | burst << 5,
                                              (freq & MASK32) << 32 | (clock & MASK32)))
                 if item.flags["report"]:
                     for leaf, words in item.reports:
@@ -539,6 +557,13 @@ class Case:
         for line in expectations:
             self.emit(*line)
         self.items = []
+
+    @staticmethod
+    def _burst_end(item):
+        """The index-15 record that closes the last leaf of a round in which
+        every one of the 16 single-subcarrier leaves closes."""
+        return (item.kind == "record" and item.flags.get("burst") and item.index == 15
+                and bool(item.corrections))
 
     def check_guard(self):
         for close, release in self.set_windows:
@@ -559,9 +584,9 @@ class Case:
             if streams & stream:
                 self.now = max(self.now, self.clock[stream])
 
-    def wait_done(self, what=DONE_ALL):
+    def wait_done(self, what=DONE_ALL, limit=0):
         self.flush()
-        self.emit(OP_WAIT_DONE, what)
+        self.emit(OP_WAIT_DONE, what | limit << 8)
         self.now += ACK_ESTIMATE
 
     def wait_cycles(self, cycles):
@@ -841,8 +866,19 @@ def run_latency():
         case.snapshot_set(channel_set(rng))
     case.timed = False
 
+    # Sixteen single-subcarrier leaves close in one round while snapshot sets
+    # run back to back. Gaps move the bursts over the subcarrier cadence.
+    case.quiet(1100)
+    case.configure([map_words(tags.take(), list(range(16)), 0xFFFF)])
+    idle = {(32, 0): 5, (64, 0): 11, (96, 0): 8, (128, 0): 6}
+    case.burst = True
+    case.rounds(1 + 4 * 32, RecordSource(0xC6C6), idle=idle)
+    for _ in range(5):
+        case.snapshot_set(channel_set(rng))
+    case.burst = False
+
     case.read_back(addresses=[128 + 8 * 5 + q for q in range(8)] + list(range(0, 128, 3)))
-    case.finish(figures=FIGURE_LATENCY)
+    case.finish(figures=FIGURE_LATENCY | FIGURE_BURST)
     return case
 
 
@@ -950,6 +986,79 @@ def run_commands():
     return case
 
 
+# Maps of the back-to-back case, subcarrier to leaf, and the leaf fields of
+# disabled subcarriers. Over the two maps leaves 1 and 7 keep their set, 2, 5
+# and 6 change with the first map only, 4 and 9 with the second only, 3
+# changes and is restored, and 8 changes twice.
+MAP_START  = ({0: 1, 1: 1, 2: 2, 3: 2, 4: 3, 5: 3, 6: 4, 7: 4, 8: 5, 9: 5, 10: 6, 11: 6,
+               12: 7, 13: 7}, {14: 9, 15: 9})
+MAP_FIRST  = ({0: 1, 1: 1, 2: 2, 3: 8, 4: 3, 5: 3, 14: 3, 6: 4, 7: 4, 8: 5, 9: 6, 10: 6,
+               11: 6, 12: 7, 13: 7}, {15: 10})
+MAP_SECOND = ({0: 1, 1: 1, 2: 2, 3: 8, 15: 8, 4: 3, 5: 3, 6: 4, 7: 9, 8: 5, 9: 6, 10: 6,
+               11: 6, 12: 7, 13: 7}, {14: 3})
+
+# SET_MAP timing from its last word: the first executes after its scan, and
+# the second, whose last word waits for the command register, one scan later
+MAP_EXECUTE        = 20
+MAP_SECOND_EXECUTE = 35
+
+
+def map_packet(tags, layout):
+    enabled, disabled = layout
+    leaves = leaves_of(enabled)
+    for subcarrier, leaf in disabled.items():
+        leaves[subcarrier] = leaf
+    return map_words(tags.take(), leaves, enable_of(enabled))
+
+
+def back_to_back_maps(case):
+    """Two SET_MAP packets back to back while records run. The model copies
+    each map at the first round boundary after it executes, so a leaf restarts
+    at a copy only when its set differs between the active map and the map
+    copied there."""
+    tags = case.tags
+    source = RecordSource(0xB2B, step=-0x52000, phase_shift=8)
+
+    def start_map():
+        case.configure([map_packet(tags, MAP_START)]
+                       + [window_words(tags.take(), leaf, 5) for leaf in range(16)])
+        case.rounds(1 + 9, source)
+        case.wait_sent(STREAM_ALL)
+
+    # The first map executes in mid-round and the boundary after it falls in
+    # the scan of the second
+    start_map()
+    case.rounds(4 + 40, source)
+    case.command_idle(2)
+    case.command(map_packet(tags, MAP_FIRST), execute=MAP_EXECUTE)
+    case.command(map_packet(tags, MAP_SECOND), execute=MAP_SECOND_EXECUTE)
+    case.wait_sent(STREAM_ALL)
+    case.wait_done()
+
+    # A boundary between the first map and the second, then no record while
+    # the second is scanned, so it is copied at the boundary after
+    start_map()
+    case.rounds(2, source)
+    case.record_idle(40)
+    case.rounds(40, source)
+    case.command_idle(4)
+    case.command(map_packet(tags, MAP_FIRST), execute=MAP_EXECUTE)
+    case.command_idle(27)
+    case.command(map_packet(tags, MAP_SECOND), execute=MAP_EXECUTE)
+    case.wait_sent(STREAM_ALL)
+    case.wait_done()
+
+    # Both maps before one boundary, where the active map meets the second
+    start_map()
+    case.wait_sent(STREAM_REC)
+    case.command(map_packet(tags, MAP_FIRST))
+    case.command(map_packet(tags, MAP_SECOND))
+    case.wait_sent(STREAM_CMD)
+    case.wait_done(DONE_ACKS)
+    case.rounds(1 + 40, source)
+    case.wait_done()
+
+
 def run_reconfig():
     case = Case("reconfig", 404)
     rng = case.random
@@ -1050,6 +1159,8 @@ def run_reconfig():
     case.configure([map_words(tags.take(), leaves_of(relocated), enable_of(relocated))])
     case.rounds(1 + 44, source)
 
+    back_to_back_maps(case)
+
     # Subcarrier updates take k through the map field, also for disabled subcarriers
     case.configure([map_words(tags.take(), [(s * 3) % 16 for s in range(16)], 0x00FF)])
     case.rounds(1, source)
@@ -1058,6 +1169,86 @@ def run_reconfig():
     case.read_back()
     case.finish()
     return case
+
+
+# rpt_tready is high one cycle in this many under the slow sink
+SLOW_PERIOD = 128
+
+# Reports stop at 11 free queue words and a command needs 8, so reports alone
+# leave at most 120 of the 128 words taken and the first command executes at
+# once. Its acknowledgment takes one word more, so the READ_STATUS behind it
+# waits for at most one word to leave at the slow sink, plus the execution
+# delay of both commands.
+SLOW_COMMAND_LIMIT = SLOW_PERIOD + 16
+
+# The queue then empties at the full rate, at worst a word every two cycles
+# while reads and writes take turns
+DRAIN_LIMIT = 2 * 133 + 100
+
+
+def closing_rounds(case):
+    """Rounds up to and including the next one in which the leaves close,
+    all of them being at w = 5 and restarted together."""
+    return 32 - case.model.rounds[0]
+
+
+def slow_sink(case, source):
+    """Sixteen leaves report at w = 5 while rpt_tready is high one cycle in 128
+    and acknowledgments already fill most of the queue. A SET_REPORT that stops
+    the reports and a READ_STATUS sent after a burst must execute before the
+    next one, and the reports that find no room are dropped and counted."""
+    tags = case.tags
+    case.quiet()
+    case.rpt_mode(RPT_SLOW, SLOW_PERIOD)
+    case.droppable = True
+    for _ in range(90):
+        case.command(report_words(tags.take(), 0xFFFF), neutral=True)
+    case.wait_sent(STREAM_CMD)
+    case.wait_cycles(40)
+
+    # The commands come 240 cycles after the closing round, once its reports
+    # are out of the filter unit, and more than 200 cycles before the next.
+    # Records keep arriving well past the limit, so counter 0 measures the wait.
+    closing = closing_rounds(case)
+    case.rounds(closing + 32 + 2, source)
+    case.command_idle(16 * closing + 240)
+    case.command(report_words(tags.take(), 0), execute=4)
+    case.command(status_words(tags.take(), 0), execute=6, limit=SLOW_COMMAND_LIMIT)
+    case.wait_sent(STREAM_ALL)
+    case.rpt_mode(RPT_READY)
+    case.wait_done(DONE_ALL, limit=DRAIN_LIMIT)
+    case.droppable = False
+
+
+def read_state_in_burst(case, source):
+    """A READ_STATE executes as 16 leaves close, so its read waits behind the
+    leaf words on the filter port while the reports of the burst meet a queue
+    that acknowledgments have nearly filled with rpt_tready held low."""
+    tags = case.tags
+    rng = case.random
+    case.configure([report_words(tags.take(), 0xFFFF)])
+    case.snapshot_set(channel_set(rng))
+    case.quiet()
+    written = [address for address in range(128) if case.model.state[address]]
+
+    # The drain holds 5 words, so the queue holds 111, 115 and 118 words when
+    # the READ_STATE executes
+    for fill in (116, 120, 123):
+        case.rpt_mode(RPT_LOW)
+        case.droppable = True
+        for _ in range(fill):
+            case.command(report_words(tags.take(), 0xFFFF), neutral=True)
+        case.wait_sent(STREAM_CMD)
+        case.wait_cycles(40)
+        closing = closing_rounds(case)
+        case.rounds(closing, source)
+        case.command_idle(16 * (closing - 1) + 6)
+        case.command(state_words(tags.take(), rng.choice(written)), neutral=True)
+        case.wait_sent(STREAM_ALL)
+        case.wait_cycles(300)
+        case.rpt_mode(RPT_READY)
+        case.wait_done(DONE_ALL, limit=DRAIN_LIMIT)
+        case.droppable = False
 
 
 def run_reports():
@@ -1124,6 +1315,9 @@ def run_reports():
         case.wait_cycles(300)
         case.wait_done(DONE_ACKS | DONE_CORRECTIONS)
     case.droppable = False
+
+    slow_sink(case, source)
+    read_state_in_burst(case, source)
 
     # The drop count appears in counter 4
     case.rounds(32, source)

@@ -171,6 +171,30 @@ def test_map_change_restarts_window():
     assert model.corrections == [(0, 0, -4), (1, 0, -4)]
 
 
+def test_back_to_back_maps_restart_against_the_copied_map():
+    model = CteModel()
+    map_all(model, [1, 1, 2, 2, 3, 3] + [0] * 10, enable_mask=0x003F)
+    for _ in range(6):
+        run_round(model)
+    assert model.rounds[1:4] == [5, 5, 5]
+
+    # Subcarrier 3 leaves leaf 2
+    map_all(model, [1, 1, 2, 2, 3, 3] + [0] * 10, enable_mask=0x0037)
+    run_round(model)
+    assert model.rounds[1:4] == [6, 0, 6]
+
+    # Subcarrier 3 joins leaf 3, and leaf 2 keeps the set it restarted with
+    map_all(model, [1, 1, 2, 3, 3, 3] + [0] * 10, enable_mask=0x003F)
+    run_round(model)
+    assert model.rounds[1:4] == [7, 1, 0]
+
+    # Two maps before one boundary, the second equal to the active one
+    map_all(model, [1, 1, 2, 2, 3, 3] + [0] * 10, enable_mask=0x003F)
+    map_all(model, [1, 1, 2, 3, 3, 3] + [0] * 10, enable_mask=0x003F)
+    run_round(model)
+    assert model.rounds[1:4] == [8, 2, 1]
+
+
 def test_leaf_means_saturate():
     model = CteModel()
     map_all(model, [3] * 9 + [0] * 7, enable_mask=0x01FF)
