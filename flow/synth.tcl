@@ -44,6 +44,13 @@ read_liberty -lib {*}$cell_libs {*}$macro_libs
 read_slang -D SYNTHESIS --ignore-assertions --keep-hierarchy --top $::env(DESIGN) {*}$::env(RTL_FILES)
 hierarchy -check -top $::env(DESIGN)
 
+# Register arrays and case tables become flops under their own names before
+# the memory passes, so no word is widened or moved behind a table. Otherwise
+# round_count is packed into two 96-bit words whose flops reuse the RTL's
+# names for other leaves, and closing_count is retimed into closing_scale.
+yosys proc -norom
+yosys memory -norom -nordff -nowiden
+
 # Units keep their boundaries for the area report, the wrappers dissolve
 foreach module $::env(KEEP_MODULES) {
     setattr -mod -set keep_hierarchy 1 "$module\$*"

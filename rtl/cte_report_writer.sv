@@ -76,6 +76,7 @@ module cte_report_writer (
     logic              ack_valid;
     logic [7:0]        ack_type;
     logic [63:0]       ack_header;
+    logic [57:0]       ack_header_low;
     logic              ack_two_words;
     logic              ack_data_ready;
     logic [63:0]       ack_data;
@@ -221,10 +222,15 @@ module cte_report_writer (
 
     always_ff @(posedge clk) begin
         if (ack_load) begin
-            ack_header    <= {ack_type, ack_tag, ack_opcode, 6'd0, ack_error, 32'd0};
+            ack_header_low <= {ack_type[1:0], ack_tag, ack_opcode, 6'd0, ack_error, 32'd0};
             ack_two_words <= ack_read_state | ack_read_status;
         end
     end
+
+    // The three acknowledgment types share the top six bits of the type byte.
+    // They stay out of the register, because synthesis would turn flops that
+    // only ever load a one into a constant that the RTL does not have.
+    assign ack_header = {TYPE_ACK[7:2], ack_header_low};
 
     // READ_STATE holds its acknowledgment until the filter unit answers
     always_ff @(posedge clk) begin
