@@ -33,22 +33,23 @@ module cte_normalizer (
     // ------------------------------------------------------------------
 
     // One subcarrier takes steps 1 to 16, and the result is written at
-    // step 16. The mean feeds its own square, the variance and a square
-    // root of nine bit pairs, which sets the length.
+    // step 16. Each column names what its registers hold at the end of
+    // the step. A multiply has its operands registered one step ahead of
+    // the tree, and its quotient is a fixed slice of the product register.
     //
-    //   step  norm   table  multiply  product  quotient  other
-    //   0                                                 capture column sums
-    //   1     E1                                          Et, low halves of At and Bt
-    //   2     Et     E1                                   high halves of At and Bt
-    //   3            Et     c1
-    //   4     E2     Et     mean      c1
-    //   5            E2     sq        mean     c1
-    //   6     direct        c2        sq       mean      save c1
-    //   7     cross  direct mean^2    c2       sq
-    //   8            cross            mean^2   c2        save sq, save log2 direct
-    //   9                                                 DGD, SNR, variance, root pairs 8 and 7
-    //   10-15                                             root pairs 6 to 1
-    //   16                                                root pair 0, result
+    //   step  norm    table       operands      tree    product  other
+    //   0                                                        capture column sums
+    //   1     E1                                                 Et, At, Bt
+    //   2     Et      recip E1    A1 << lz
+    //   3             recip Et    At << lz      c1
+    //   4     E2      recip Et    Bt << lz      mean    c1
+    //   5     direct  recip E2    A2 << lz      sq      mean     save c1
+    //   6     cross   log direct  mean, mean    c2      sq
+    //   7             log cross                 mean^2  c2       save sq, save log2 direct
+    //   8                                               mean^2   DGD, SNR
+    //   9                                                        variance, root pair 7
+    //   10-15                                                    root pairs 6 to 1
+    //   16                                                       root pair 0, result
     //
     // The step is kept one-hot, so every select below is a single flop.
     logic [16:0] step;
@@ -87,14 +88,15 @@ module cte_normalizer (
     // ------------------------------------------------------------------
 
     // A subcarrier whose mask bit is clear is computed on zeros, because its
-    // snapshot words may be stale or never written.
+    // snapshot words may be stale or never written. The mask is applied after
+    // the adds, so its fanout tree runs beside the carry chains.
     logic [3:0][27:0] energy;
     logic [3:0][29:0] first;
     logic [3:0][33:0] second;
 
-    assign energy = sums_energy & {112{sums_mask_bit}};
-    assign first  = sums_first & {120{sums_mask_bit}};
-    assign second = sums_second & {136{sums_mask_bit}};
+    assign energy = sums_energy;
+    assign first  = sums_first;
+    assign second = sums_second;
 
     logic [3:0]  work_index;
     logic        work_mask;
@@ -106,188 +108,289 @@ module cte_normalizer (
     logic [34:0] second_cross;
     logic [28:0] direct_energy;
     logic [28:0] cross_energy;
+    logic [28:0] column1_next;
+    logic [29:0] total_energy_next;
     logic [29:0] total_energy;
-    logic [16:0] first_low;
-    logic [18:0] second_low;
     logic [31:0] total_first;
     logic [35:0] total_second;
+
+    assign column1_next      = {29{sums_mask_bit}} & (29'(energy[0]) + 29'(energy[2]));
+    assign total_energy_next = 30'(column1_energy) + 30'(column2_energy);
 
     // Filters: 0 xx, 1 xy, 2 yx, 3 yy
     always_ff @(posedge work_clk) begin
         if (take) begin
             work_index     <= sums_index;
             work_mask      <= sums_mask_bit;
-            column1_energy <= 29'(energy[0]) + 29'(energy[2]);
-            column2_energy <= 29'(energy[1]) + 29'(energy[3]);
-            column1_first  <= 31'(first[0]) + 31'(first[2]);
-            column2_first  <= 31'(first[1]) + 31'(first[3]);
-            second_direct  <= 35'(second[0]) + 35'(second[3]);
-            second_cross   <= 35'(second[1]) + 35'(second[2]);
-            direct_energy  <= 29'(energy[0]) + 29'(energy[3]);
-            cross_energy   <= 29'(energy[1]) + 29'(energy[2]);
+            column1_energy <= column1_next;
+            column2_energy <= {29{sums_mask_bit}} & (29'(energy[1]) + 29'(energy[3]));
+            column1_first  <= {31{sums_mask_bit}} & (31'(first[0]) + 31'(first[2]));
+            column2_first  <= {31{sums_mask_bit}} & (31'(first[1]) + 31'(first[3]));
+            second_direct  <= {35{sums_mask_bit}} & (35'(second[0]) + 35'(second[3]));
+            second_cross   <= {35{sums_mask_bit}} & (35'(second[1]) + 35'(second[2]));
+            direct_energy  <= {29{sums_mask_bit}} & (29'(energy[0]) + 29'(energy[3]));
+            cross_energy   <= {29{sums_mask_bit}} & (29'(energy[1]) + 29'(energy[2]));
         end
     end
 
-    // Totals, At and Bt over two steps because they are needed late
+    // Totals
     always_ff @(posedge work_clk) begin
         if (step[1]) begin
-            total_energy <= 30'(column1_energy) + 30'(column2_energy);
-            first_low    <= 17'(column1_first[15:0]) + 17'(column2_first[15:0]);
-            second_low   <= 19'(second_direct[17:0]) + 19'(second_cross[17:0]);
-        end
-
-        if (step[2]) begin
-            total_first[31:16]  <= 16'(column1_first[30:16]) + 16'(column2_first[30:16]) + 16'(first_low[16]);
-            total_first[15:0]   <= first_low[15:0];
-            total_second[35:18] <= 18'(second_direct[34:18]) + 18'(second_cross[34:18]) + 18'(second_low[18]);
-            total_second[17:0]  <= second_low[17:0];
+            total_energy <= total_energy_next;
+            total_first  <= 32'(column1_first) + 32'(column2_first);
+            total_second <= 36'(second_direct) + 36'(second_cross);
         end
     end
 
     // ------------------------------------------------------------------
-    // Normalize and look up
+    // Normalize
     // ------------------------------------------------------------------
 
-    logic [31:0] norm_operand;
-    logic        norm_load;
-    logic [31:0] norm_value;
-    logic [5:0]  norm_zeros;
+    // The operand of the next normalize is registered one step ahead, so the
+    // leading-one search starts at a flop. Every operand is below 2^30, so lz
+    // is at least 2, and 32 marks zero.
+    logic [29:0] norm_source;
+    logic [29:0] leading_one;
     logic [5:0]  leading_zeros;
+    logic [7:0]  leading_fraction;
+    logic [5:0]  norm_zeros;
+    logic [7:0]  norm_fraction;
+    logic        norm_nonzero;
 
-    assign norm_load    = step[1] | step[2] | step[4] | step[6] | step[7];
-    assign norm_operand = ({32{step[1]}} & 32'(column1_energy))
-                        | ({32{step[2]}} & 32'(total_energy))
-                        | ({32{step[4]}} & 32'(column2_energy))
-                        | ({32{step[6]}} & 32'(direct_energy))
-                        | ({32{step[7]}} & 32'(cross_energy));
-
-    // 32 for a zero operand
-    always_comb begin
-        leading_zeros = 6'd32;
-        for (int bit_index = 0; bit_index < 32; bit_index++) begin
-            if (norm_operand[bit_index]) begin
-                leading_zeros = 6'(31 - bit_index);
-            end
+    always_ff @(posedge work_clk) begin
+        if (take) begin
+            norm_source <= 30'(column1_next);
         end
+        else if (step[1]) begin
+            norm_source <= total_energy_next;
+        end
+        else if (step[3]) begin
+            norm_source <= 30'(column2_energy);
+        end
+        else if (step[4]) begin
+            norm_source <= 30'(direct_energy);
+        end
+        else if (step[5]) begin
+            norm_source <= 30'(cross_energy);
+        end
+    end
+
+    for (genvar position = 0; position < 30; position++) begin : g_leading
+        if (position == 29) begin : g_top
+            assign leading_one[position] = norm_source[position];
+        end
+        else begin : g_below
+            assign leading_one[position] = norm_source[position] & ~|norm_source[29:position+1];
+        end
+    end
+
+    // The leading one is one-hot, so lz and the eight bits below the one are
+    // OR reductions rather than a priority chain
+    for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : g_zeros
+        logic [29:0] weight;
+
+        for (genvar position = 0; position < 30; position++) begin : g_weight
+            assign weight[position] = 1'((31 - position) >> bit_index);
+        end
+
+        assign leading_zeros[bit_index] = |(leading_one & weight);
+    end
+
+    assign leading_zeros[5] = ~|norm_source;
+
+    for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_fraction
+        assign leading_fraction[bit_index] = |(leading_one & 30'(norm_source << (8 - bit_index)));
     end
 
     always_ff @(posedge work_clk) begin
-        if (norm_load) begin
-            norm_value <= norm_operand;
-            norm_zeros <= leading_zeros;
-        end
+        norm_zeros    <= leading_zeros;
+        norm_fraction <= leading_fraction;
+        norm_nonzero  <= |norm_source;
     end
 
-    // The table register reloads every step from the held norm register, so
-    // a table value stays put for as long as the norm register does.
-    logic [7:0]  norm_index;
+    // ------------------------------------------------------------------
+    // Tables and multiply operands
+    // ------------------------------------------------------------------
+
+    logic [7:0]  table_index;
     logic [15:0] recip_value;
     logic [9:0]  log_value;
-    logic [15:0] table_recip;
     logic [9:0]  table_log;
     logic [5:0]  table_zeros;
 
-    assign norm_index = 8'((norm_value << norm_zeros) >> 23);
+    // The top index bit is gated with a flag of its own, which changes
+    // nothing, so that Yosys cannot merge the fraction register into the
+    // table as a read address register. That merge moves the register behind
+    // the table and puts normalize and lookup into one cycle.
+    assign table_index = {norm_fraction[7] & norm_nonzero, norm_fraction[6:0]};
 
     cte_recip_table u_recip_table (
-        .index (norm_index),
+        .index (table_index),
         .value (recip_value)
     );
 
     cte_log_table u_log_table (
-        .index (norm_index),
+        .index (table_index),
         .value (log_value)
     );
 
     always_ff @(posedge work_clk) begin
-        table_recip <= recip_value;
         table_log   <= log_value;
         table_zeros <= norm_zeros;
+    end
+
+    // div(16*N, D) = ((N << lz) * RECIP) >> 42 and div(256*N, D) uses >> 38,
+    // so every quotient is a fixed slice of the product. N << lz stays below
+    // 2^40 because tap-moment sums have A <= 15*E and B <= 225*E.
+    logic [35:0] numerator;
+    logic [39:0] multiplicand_next;
+    logic [15:0] multiplier_next;
+    logic [7:0]  mean;
+    logic [18:0] multiplier_padded;
+    logic [8:0]  plus_one_next;
+    logic [8:0]  plus_two_next;
+    logic [8:0]  minus_one_next;
+    logic [8:0]  minus_two_next;
+
+    assign numerator = ({36{step[2]}} & 36'(column1_first))
+                     | ({36{step[3]}} & 36'(total_first))
+                     | ({36{step[4]}} & total_second)
+                     | ({36{step[5]}} & 36'(column2_first));
+
+    assign multiplicand_next = (40'(numerator) << norm_zeros[4:0]) | ({40{step[6]}} & 40'(mean));
+    assign multiplier_next   = step[6] ? 16'(mean) : recip_value;
+    assign multiplier_padded = {2'b00, multiplier_next, 1'b0};
+
+    // Radix-4 Booth digits of the unsigned multiplier, nine of them, each as
+    // four selects of M, 2M, ~M and ~2M. Digit -0 selects nothing.
+    for (genvar digit = 0; digit < 9; digit++) begin : g_booth
+        logic [2:0] bits;
+
+        assign bits                     = multiplier_padded[2*digit +: 3];
+        assign plus_one_next[digit]     = ~bits[2] & (bits[0] ^ bits[1]);
+        assign plus_two_next[digit]     = (bits == 3'b011);
+        assign minus_one_next[digit]    = bits[2] & (bits[0] ^ bits[1]);
+        assign minus_two_next[digit]    = (bits == 3'b100);
+    end
+
+    logic [39:0] multiplicand;
+    logic [8:0]  plus_one;
+    logic [8:0]  plus_two;
+    logic [8:0]  minus_one;
+    logic [8:0]  minus_two;
+
+    always_ff @(posedge work_clk) begin
+        multiplicand <= multiplicand_next;
+        plus_one     <= plus_one_next;
+        plus_two     <= plus_two_next;
+        minus_one    <= minus_one_next;
+        minus_two    <= minus_two_next;
     end
 
     // ------------------------------------------------------------------
     // Shared multiplier
     // ------------------------------------------------------------------
 
-    // div(16*N, D) = (N * RECIP) >> (42 - lz) and div(256*N, D) uses 38 - lz
-    logic [35:0]       multiplicand;
-    logic [15:0]       multiplier;
-    logic [5:0]        shift_amount;
-    logic [17:0]       quotient;
-    logic [831:0]      partial_rows;
-    logic [51:0]       partial_sum;
-    logic [51:0]       partial_carry;
+    // Rows are kept modulo 2^54, which holds every product. A negative row is
+    // the inverted multiple, sign-filled, and its +1 goes into a free low bit
+    // of the next row, so the nine rows need no tenth.
+    logic [53:0]  single;
+    logic [53:0]  double;
+    logic [7:0]   negative;
+    logic [485:0] partial_rows;
+    logic [53:0]  partial_sum;
+    logic [53:0]  partial_carry;
 
-    logic divide_step;
+    assign single   = 54'(multiplicand);
+    assign double   = 54'(multiplicand) << 1;
+    assign negative = minus_one[7:0] | minus_two[7:0];
 
-    assign divide_step  = step[3] | step[4] | step[5] | step[6];
-    assign multiplicand = ({36{step[3]}} & 36'(column1_first))
-                        | ({36{step[4]}} & 36'(total_first))
-                        | ({36{step[5]}} & total_second)
-                        | ({36{step[6]}} & 36'(column2_first))
-                        | ({36{step[7]}} & 36'(quotient));
-    assign multiplier   = divide_step ? table_recip : quotient[15:0];
+    for (genvar digit = 0; digit < 9; digit++) begin : g_row
+        logic [53:0] row;
 
-    assign shift_amount = step[5]     ? 6'd38 - table_zeros
-                        : divide_step ? 6'd42 - table_zeros
-                        :               6'd0;
+        assign row = (({54{plus_one[digit]}} & single) | ({54{plus_two[digit]}} & double)
+                   | ({54{minus_one[digit]}} & ~single) | ({54{minus_two[digit]}} & ~double)) << (2 * digit);
 
-    for (genvar row = 0; row < 16; row++) begin : g_partial
-        assign partial_rows[52*row +: 52] = multiplier[row] ? (52'(multiplicand) << row) : 52'd0;
+        if (digit == 0) begin : g_first
+            assign partial_rows[0 +: 54] = row;
+        end
+        else begin : g_next
+            assign partial_rows[54*digit +: 54] = row | (54'(negative[digit-1]) << (2 * digit - 2));
+        end
     end
 
-    cte_csa_tree #(
-        .WIDTH (52),
-        .ROWS  (16)
-    ) u_partial_tree (
-        .rows  (partial_rows),
-        .sum   (partial_sum),
-        .carry (partial_carry)
-    );
+    // Two 3:2 levels take the nine rows to four, and a 4:2 level takes them
+    // to two in three XOR delays, one fewer than two more 3:2 levels
+    function automatic logic [107:0] compress(input logic [53:0] a, input logic [53:0] b, input logic [53:0] c);
+        compress = {(a & b | a & c | b & c) << 1, a ^ b ^ c};
+    endfunction
 
-    logic [51:0] multiply_sum;
-    logic [51:0] multiply_carry;
-    logic [5:0]  multiply_shift;
+    logic [107:0] level1_group0;
+    logic [107:0] level1_group1;
+    logic [107:0] level1_group2;
+    logic [107:0] level2_group0;
+    logic [107:0] level2_group1;
+    logic [53:0]  quad_a;
+    logic [53:0]  quad_b;
+    logic [53:0]  quad_c;
+    logic [53:0]  quad_d;
+    logic [53:0]  quad_cross;
+    logic [53:0]  quad_out;
+    logic [53:0]  quad_in;
+
+    assign level1_group0 = compress(partial_rows[0 +: 54], partial_rows[54 +: 54], partial_rows[108 +: 54]);
+    assign level1_group1 = compress(partial_rows[162 +: 54], partial_rows[216 +: 54], partial_rows[270 +: 54]);
+    assign level1_group2 = compress(partial_rows[324 +: 54], partial_rows[378 +: 54], partial_rows[432 +: 54]);
+    assign level2_group0 = compress(level1_group0[53:0], level1_group0[107:54], level1_group1[53:0]);
+    assign level2_group1 = compress(level1_group1[107:54], level1_group2[53:0], level1_group2[107:54]);
+
+    assign quad_a        = level2_group0[53:0];
+    assign quad_b        = level2_group0[107:54];
+    assign quad_c        = level2_group1[53:0];
+    assign quad_d        = level2_group1[107:54];
+    assign quad_cross    = quad_a ^ quad_b ^ quad_c ^ quad_d;
+    assign quad_out      = quad_a & quad_b | quad_a & quad_c | quad_b & quad_c;
+    assign quad_in       = quad_out << 1;
+    assign partial_sum   = (quad_a ^ quad_b) ^ (quad_c ^ quad_d) ^ quad_in;
+    assign partial_carry = ((quad_cross & quad_in) | (~quad_cross & quad_d)) << 1;
+
+    logic [53:0] multiply_sum;
+    logic [53:0] multiply_carry;
 
     always_ff @(posedge work_clk) begin
         multiply_sum   <= partial_sum;
         multiply_carry <= partial_carry;
-        multiply_shift <= shift_amount;
     end
 
-    // Carry-select halves keep the 52-bit add within one cycle
-    logic [26:0] product_low;
-    logic [25:0] product_high0;
-    logic [25:0] product_high1;
-    logic [51:0] product;
-    logic [5:0]  product_shift;
+    // Bits 37 to 16 only carry into the quotient slice
+    // verilator lint_off UNUSEDSIGNAL
+    logic [53:0] product;
+    // verilator lint_on UNUSEDSIGNAL
+    logic [15:0] product_high;
+    logic [15:0] product_low;
 
-    assign product_low   = 27'(multiply_sum[25:0]) + 27'(multiply_carry[25:0]);
-    assign product_high0 = multiply_sum[51:26] + multiply_carry[51:26];
-    assign product_high1 = multiply_sum[51:26] + multiply_carry[51:26] + 26'd1;
+    assign product = multiply_sum + multiply_carry;
 
     always_ff @(posedge work_clk) begin
-        product       <= {product_low[26] ? product_high1 : product_high0, product_low[25:0]};
-        product_shift <= multiply_shift;
+        product_high <= product[53:38];
+        product_low  <= product[15:0];
     end
 
-    // Quotients fit in 18 bits: a centroid is at most 240 and sq at most
-    // 225 * 256 * 257 / 256.
-    always_ff @(posedge work_clk) begin
-        quotient <= 18'(product >> product_shift);
-    end
+    // A centroid is at most 240 and sq at most 225 * 256, so a centroid is
+    // product[49:42], sq is product[53:38] and mean^2 is product[15:0]
+    assign mean = product_high[11:4];
 
     // ------------------------------------------------------------------
     // DGD and SNR
     // ------------------------------------------------------------------
 
-    logic [17:0]        centroid1;
-    logic [17:0]        second_moment;
-    logic signed [18:0] dgd;
-    logic [14:0]        direct_log;
-    logic               direct_zero;
+    logic [7:0]        centroid1;
+    logic [15:0]       second_moment;
+    logic signed [8:0] dgd;
+    logic [14:0]       direct_log;
+    logic              direct_zero;
     logic signed [15:0] snr;
-    logic [14:0]        cross_log;
+    logic [14:0]       cross_log;
     logic signed [15:0] log_difference;
 
     // log2q is below 2^15, so the difference of two always fits in 16 bits
@@ -296,18 +399,18 @@ module cte_normalizer (
     assign log_difference = $signed({1'b0, direct_log}) - $signed({1'b0, cross_log});
 
     always_ff @(posedge work_clk) begin
-        if (step[6]) begin
-            centroid1 <= quotient;
+        if (step[5]) begin
+            centroid1 <= product_high[11:4];
         end
 
-        if (step[8]) begin
-            second_moment <= quotient;
-            direct_log    <= {5'(6'd31 - table_zeros), table_log};
+        if (step[7]) begin
+            second_moment <= product_high;
+            direct_log    <= cross_log;
             direct_zero   <= (table_zeros == 6'd32);
         end
 
-        if (step[9]) begin
-            dgd <= $signed({1'b0, centroid1}) - $signed({1'b0, quotient});
+        if (step[8]) begin
+            dgd <= $signed({1'b0, centroid1}) - $signed({1'b0, product_high[11:4]});
 
             if (direct_zero) begin
                 snr <= -16'sd32768;
@@ -326,47 +429,45 @@ module cte_normalizer (
     // ------------------------------------------------------------------
 
     // One bit pair of a restoring square root
-    function automatic logic [19:0] root_step(input logic [10:0] remainder,
-                                              input logic [8:0]  root,
-                                              input logic [1:0]  pair);
-        logic [12:0] widened;
-        logic [12:0] trial;
+    function automatic logic [17:0] root_step(input logic [9:0] remainder,
+                                              input logic [7:0] root,
+                                              input logic [1:0] pair);
+        logic [11:0] widened;
+        logic [11:0] trial;
         widened = {remainder, pair};
         trial   = {2'b00, root, 2'b01};
         if (widened >= trial) begin
-            root_step = {11'(widened - trial), root[7:0], 1'b1};
+            root_step = {10'(widened - trial), root[6:0], 1'b1};
         end
         else begin
-            root_step = {widened[10:0], root[7:0], 1'b0};
+            root_step = {widened[9:0], root[6:0], 1'b0};
         end
     endfunction
 
-    logic signed [18:0] variance_wide;
-    logic [17:0]        variance;
-    logic [19:0]        first_pair;
-    logic [19:0]        second_pair;
-    logic [10:0]        root_remainder;
-    logic [8:0]         root;
+    logic signed [16:0] variance_wide;
+    logic [15:0]        variance;
+    logic [17:0]        first_pair;
+    logic [9:0]         root_remainder;
+    logic [7:0]         root;
     logic [13:0]        radicand;
-    logic [19:0]        root_next;
+    logic [17:0]        root_next;
 
-    // The top clamp of the variance is implied, because sq has 18 bits, and
-    // mean^2 is at most 240^2
-    assign variance_wide = $signed({1'b0, second_moment}) - $signed({1'b0, product[17:0]});
-    assign variance      = variance_wide[18] ? 18'd0 : variance_wide[17:0];
-    assign first_pair    = root_step(11'd0, 9'd0, variance[17:16]);
-    assign second_pair   = root_step(first_pair[19:9], first_pair[8:0], variance[15:14]);
+    // sq is below 2^16, so the variance has eight bit pairs and both clamps
+    // reduce to the one at zero
+    assign variance_wide = $signed({1'b0, second_moment}) - $signed({1'b0, product_low});
+    assign variance      = variance_wide[16] ? 16'd0 : variance_wide[15:0];
+    assign first_pair    = root_step(10'd0, 8'd0, variance[15:14]);
     assign root_next     = root_step(root_remainder, root, radicand[13:12]);
 
     always_ff @(posedge work_clk) begin
         if (step[9]) begin
-            root_remainder <= second_pair[19:9];
-            root           <= second_pair[8:0];
+            root_remainder <= first_pair[17:8];
+            root           <= first_pair[7:0];
             radicand       <= variance[13:0];
         end
         else if (|step[15:10]) begin
-            root_remainder <= root_next[19:9];
-            root           <= root_next[8:0];
+            root_remainder <= root_next[17:8];
+            root           <= root_next[7:0];
             radicand       <= radicand << 2;
         end
     end
@@ -384,7 +485,7 @@ module cte_normalizer (
             sc_index  <= work_index;
             sc_update <= update;
             sc_dgd    <= update ? 32'(dgd) : 32'd0;
-            sc_rd     <= update ? 32'(root_next[8:0]) : 32'd0;
+            sc_rd     <= update ? 32'(root_next[7:0]) : 32'd0;
             sc_snr    <= update ? 32'(snr) : 32'd0;
             sc_energy <= update ? 32'(total_energy) : 32'd0;
         end
