@@ -21,7 +21,7 @@ OPENROAD     = openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS        = yosys -c
 FLOW_COMMON  = flow/common.tcl $(SDC_FILE)
 
-.PHONY: all synth floorplan pdn place cts route finish check-floorplan clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route finish check-floorplan clean FORCE
 all: finish
 
 # ---------------------------------------------------------------------------
@@ -41,9 +41,9 @@ PDN_VARS       = $(COMMON_VARS) MACRO_HALO M7_RESERVE_STEP PDN_M5_PITCH \
                  PDN_SRAM_HALO
 PLACE_VARS     = $(COMMON_VARS) PLACE_DENSITY SCAN_CHAINS
 CTS_VARS       = $(COMMON_VARS) CTS_BUFFERS CTS_ROOT_BUFFER HOLD_MARGIN_PS \
-                 SETUP_MARGIN_PS
-ROUTE_VARS     = $(COMMON_VARS) HOLD_MARGIN_PS SETUP_MARGIN_PS \
-                 ROUTE_ADJUSTMENT ROUTE_ITERATIONS
+                 SETUP_MARGIN_PS SCAN_CHAINS SCAN_BIN_PS
+GRT_VARS       = $(COMMON_VARS) HOLD_MARGIN_PS SETUP_MARGIN_PS ROUTE_ADJUSTMENTS
+ROUTE_VARS     = $(COMMON_VARS) ROUTE_ITERATIONS
 FINISH_VARS    = $(COMMON_VARS) FILL_CELLS
 
 # ---------------------------------------------------------------------------
@@ -92,9 +92,12 @@ $(BUILD)/place.odb: $(BUILD)/pdn.odb FORCE
 	$(call run_stage,place,$(FLOW_COMMON) flow/place.tcl flow/scan.tcl $<,$(PLACE_VARS),$(OPENROAD) flow/place.tcl)
 
 $(BUILD)/cts.odb: $(BUILD)/place.odb FORCE
-	$(call run_stage,cts,$(FLOW_COMMON) flow/cts.tcl $<,$(CTS_VARS),$(OPENROAD) flow/cts.tcl)
+	$(call run_stage,cts,$(FLOW_COMMON) flow/cts.tcl flow/scan.tcl $<,$(CTS_VARS),$(OPENROAD) flow/cts.tcl)
 
-$(BUILD)/route.odb: $(BUILD)/cts.odb FORCE
+$(BUILD)/grt.odb: $(BUILD)/cts.odb FORCE
+	$(call run_stage,grt,$(FLOW_COMMON) flow/grt.tcl $<,$(GRT_VARS),$(OPENROAD) flow/grt.tcl)
+
+$(BUILD)/route.odb: $(BUILD)/grt.odb FORCE
 	$(call run_stage,route,$(FLOW_COMMON) flow/route.tcl $<,$(ROUTE_VARS),$(OPENROAD) flow/route.tcl)
 
 FINISH = { $(OPENROAD) flow/finish.tcl \
@@ -109,6 +112,7 @@ floorplan: $(BUILD)/floorplan.odb
 pdn:       $(BUILD)/pdn.odb
 place:     $(BUILD)/place.odb
 cts:       $(BUILD)/cts.odb
+grt:       $(BUILD)/grt.odb
 route:     $(BUILD)/route.odb
 finish:    $(BUILD)/final.gds
 

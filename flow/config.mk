@@ -84,6 +84,7 @@ export LEAF_LOOP_REGS  = u_leaf_integrator\.(forward_sum|operand_sum)
 
 export CTS_BUFFERS     = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export SCAN_BIN_PS     = 10
 export HOLD_MARGIN_PS  = 10
 export SETUP_MARGIN_PS = 0
 
@@ -91,7 +92,8 @@ export SETUP_MARGIN_PS = 0
 # Routing and finish
 # ---------------------------------------------------------------------------
 
-export ROUTE_ADJUSTMENT = 0.25
+# Share of each layer's tracks that global routing leaves free
+export ROUTE_ADJUSTMENTS = M2 0.6 M3 0.5 M4 0.35 M5 0.2 M6 0.2 M7 0.2
 export ROUTE_ITERATIONS = 64
 export FILL_CELLS      = $(foreach tag,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(tag) \
                            FILLER_ASAP7_75t_$(tag) DECAPx1_ASAP7_75t_$(tag) \

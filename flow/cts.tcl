@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/scan.tcl
 
 load_stage $build/place.odb
 dont_use_cells
@@ -95,6 +96,13 @@ read_constraints
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Chain order
+# ---------------------------------------------------------------------------
+
+order_chains_by_arrival $block $::env(SCAN_CHAINS) $::env(SCAN_BIN_PS)
 estimate_parasitics -placement
 report_stage_timing cts_tree
 

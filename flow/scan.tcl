@@ -108,9 +108,18 @@ proc instance_centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# West half upward, east half downward, from entries sorted by x
+proc serpentine {stripe} {
+    set middle [expr {[llength $stripe] / 2}]
+    set climb [lsort -integer -index 1 [lrange $stripe 0 [expr {$middle - 1}]]]
+    set descent [lsort -integer -decreasing -index 1 [lrange $stripe $middle end]]
+    lmap entry [concat $climb $descent] {lindex $entry 2}
+}
+
 # Flops are split into vertical stripes of equal count, one a chain. Each
 # chain climbs the west half of its stripe and returns down the east half,
 # so both of its ends lie near the scan ports on the south edge.
+
 proc stitch_scan_chains {block count} {
     set flops {}
     foreach inst [$block getInsts] {
@@ -128,11 +137,7 @@ proc stitch_scan_chains {block count} {
     for {set chain 0} {$chain < $count} {incr chain} {
         set first [expr {$chain * $total / $count}]
         set last [expr {($chain + 1) * $total / $count - 1}]
-        set stripe [lrange $flops $first $last]
-        set middle [expr {[llength $stripe] / 2}]
-        set climb [lsort -integer -index 1 [lrange $stripe 0 [expr {$middle - 1}]]]
-        set descent [lsort -integer -decreasing -index 1 [lrange $stripe $middle end]]
-        set order [lmap entry [concat $climb $descent] {lindex $entry 2}]
+        set order [serpentine [lrange $flops $first $last]]
 
         set previous [[$block findBTerm scan_in\[$chain\]] getNet]
         foreach inst $order {
@@ -182,5 +187,142 @@ proc remove_unloaded_drivers {net} {
     odb::dbNet_destroy $net
     foreach input $inputs {
         remove_unloaded_drivers $input
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Chain order on the built tree
+# ---------------------------------------------------------------------------
+
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc scan_input_loads {net} {
+    set found {}
+    foreach iterm [loads_through_repeaters $net] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+# Flops of one chain in shift order, from the scan_in port
+proc chain_order {block chain} {
+    set order {}
+    set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    while {1} {
+        set next [scan_input_loads $net]
+        if {[llength $next] == 0} {
+            break
+        }
+        if {[llength $next] > 1} {
+            error "scan: chain $chain forks after [llength $order] flops"
+        }
+        set inst [[lindex $next 0] getInst]
+        lappend order $inst
+        set net [[$inst findITerm QN] getNet]
+    }
+    return $order
+}
+
+# Within each chain, flops that share a leaf clock net are kept together,
+# because the common clock path then cancels the on-chip variation on their
+# shift paths. The groups are taken in falling order of clock arrival at FF,
+# in bins of SCAN_BIN_PS with a serpentine inside each bin, so a scan input is
+# rarely clocked later than the flop that feeds it.
+proc order_chains_by_arrival {block count bin_ps} {
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set flops [chain_order $block $chain]
+        set head [[[lindex $flops 0] findITerm SI] getNet]
+
+        # Tail: the input that the last flop drives toward scan_out
+        set tail [[$block findBTerm scan_out\[$chain\]] getNet]
+        set tail_pin ""
+        while {$tail_pin eq ""} {
+            set driver [driver_inst $tail]
+            if {$driver eq "NULL"} {
+                error "scan: scan_out\[$chain\] has no driver"
+            }
+            if {$driver eq [lindex $flops end]} {
+                set tail_pin [$block findBTerm scan_out\[$chain\]]
+                break
+            }
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set input $iterm
+                }
+            }
+            if {[driver_inst [$input getNet]] eq [lindex $flops end]} {
+                set tail_pin $input
+            } else {
+                set tail [$input getNet]
+            }
+        }
+
+        # Leaf groups, binned by arrival, latest first
+        set groups [dict create]
+        foreach inst $flops {
+            set pin [get_pins [$inst getName]/CLK]
+            lassign [instance_centre $inst] x y
+            dict lappend groups [[$inst findITerm CLK] getNet] \
+                [list $x $y $inst [get_property $pin arrival_min_rise]]
+        }
+        set latest 0
+        set summary [dict create]
+        dict for {net entries} $groups {
+            set x 0
+            set y 0
+            set arrival 0
+            foreach entry $entries {
+                set x [expr {$x + [lindex $entry 0]}]
+                set y [expr {$y + [lindex $entry 1]}]
+                set arrival [expr {$arrival + [lindex $entry 3]}]
+            }
+            set members [llength $entries]
+            dict set summary $net [list [expr {$x / $members}] [expr {$y / $members}] [expr {$arrival / $members}]]
+            set latest [expr {max($latest, $arrival / $members)}]
+        }
+        set bins [dict create]
+        dict for {net centre} $summary {
+            lassign $centre x y arrival
+            dict lappend bins [expr {int(($latest - $arrival) / $bin_ps)}] [list [expr {int($x)}] [expr {int($y)}] $net]
+        }
+        set order {}
+        foreach index [lsort -integer [dict keys $bins]] {
+            foreach net [serpentine [lsort -integer -index 0 [dict get $bins $index]]] {
+                lappend order {*}[serpentine [lsort -integer -index 0 [dict get $groups $net]]]
+            }
+        }
+
+        # Rewire
+        set stale {}
+        set previous $head
+        foreach inst $order {
+            set scan_input [$inst findITerm SI]
+            set old [$scan_input getNet]
+            if {$old ne $previous} {
+                $scan_input disconnect
+                $scan_input connect $previous
+                lappend stale $old
+            }
+            set previous [[$inst findITerm QN] getNet]
+        }
+        set old [$tail_pin getNet]
+        if {$old ne $previous} {
+            $tail_pin disconnect
+            $tail_pin connect $previous
+            lappend stale $old
+        }
+        foreach net [lsort -unique $stale] {
+            remove_unloaded_drivers $net
+        }
+        puts "scan: chain $chain ordered as [dict size $groups] leaf groups in [dict size $bins] bins of $bin_ps ps"
     }
 }
