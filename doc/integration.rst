@@ -181,8 +181,9 @@ The block is full scan with eight chains, from ``scan_in[i]`` to
 100 MHz (10 ns). All flops are scan flops except the three stages of the
 reset synchronizer. The chains are stitched by placement, in eight vertical
 stripes of equal flop count from west to east, so their lengths differ by
-at most one flop. The lengths are given in the README and the run records,
-and the order of each chain is the one in the hand-off netlist. The RTL has
+at most one flop. After the clock tree each chain is reordered by leaf clock
+net and clock arrival. The lengths are given in the README and the run
+records, and the order of each chain is the one in the hand-off netlist. The RTL has
 no chains (``scan_in`` is unused and ``scan_out`` tied low), so a scan
 simulation needs the netlist.
 
