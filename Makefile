@@ -21,7 +21,7 @@ OPENROAD     = openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS        = yosys -c
 FLOW_COMMON  = flow/common.tcl $(SDC_FILE)
 
-.PHONY: all synth floorplan pdn place cts grt route finish check-floorplan clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco finish check-floorplan clean FORCE
 all: finish
 
 # ---------------------------------------------------------------------------
@@ -44,6 +44,7 @@ CTS_VARS       = $(COMMON_VARS) CTS_BUFFERS CTS_ROOT_BUFFER HOLD_MARGIN_PS \
                  SETUP_MARGIN_PS SCAN_CHAINS SCAN_BIN_PS
 GRT_VARS       = $(COMMON_VARS) HOLD_MARGIN_PS SETUP_MARGIN_PS ROUTE_ADJUSTMENTS
 ROUTE_VARS     = $(COMMON_VARS) ROUTE_ITERATIONS
+ECO_VARS       = $(COMMON_VARS) ROUTE_ITERATIONS SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS
 FINISH_VARS    = $(COMMON_VARS) FILL_CELLS
 
 # ---------------------------------------------------------------------------
@@ -100,11 +101,14 @@ $(BUILD)/grt.odb: $(BUILD)/cts.odb FORCE
 $(BUILD)/route.odb: $(BUILD)/grt.odb FORCE
 	$(call run_stage,route,$(FLOW_COMMON) flow/route.tcl $<,$(ROUTE_VARS),$(OPENROAD) flow/route.tcl)
 
+$(BUILD)/eco.odb: $(BUILD)/route.odb FORCE
+	$(call run_stage,eco,$(FLOW_COMMON) flow/eco.tcl $<,$(ECO_VARS),$(OPENROAD) flow/eco.tcl)
+
 FINISH = { $(OPENROAD) flow/finish.tcl \
 	       && for corner in ss tt ff; do VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done \
 	       && klayout -zz -r flow/gds.py; }
 
-$(BUILD)/final.gds: $(BUILD)/route.odb FORCE
+$(BUILD)/final.gds: $(BUILD)/eco.odb FORCE
 	$(call run_stage,finish,$(FLOW_COMMON) flow/finish.tcl flow/views.tcl flow/gds.py $<,$(FINISH_VARS),$(FINISH))
 
 synth:     $(BUILD)/synth.v
@@ -114,6 +118,7 @@ place:     $(BUILD)/place.odb
 cts:       $(BUILD)/cts.odb
 grt:       $(BUILD)/grt.odb
 route:     $(BUILD)/route.odb
+eco:       $(BUILD)/eco.odb
 finish:    $(BUILD)/final.gds
 
 # ---------------------------------------------------------------------------
@@ -134,7 +139,7 @@ FORCE:
 
 SIGNOFF = signoff run signoff/weiser_cte.toml -D build=$(BUILD)
 
-.PHONY: test test-model test-rtl signoff picture
+.PHONY: test test-model test-rtl signoff clock-report picture
 
 test-model:
 	python3 -m pytest -q tests/test_model.py
@@ -148,10 +153,20 @@ test-rtl:
 test: test-model test-rtl check-floorplan
 	$(SIGNOFF) --early $(BUILD)/place.odb
 
+# Insertion delay and skew of the routed tree, one corner a session
+clock-report: $(BUILD)/final.gds
+	for corner in ss tt ff; do \
+	    CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final.spef CLOCK_CORNER=$$corner \
+	    CLOCK_OUT=$(BUILD)/reports/clock_$$corner.txt $(OPENROAD) scripts/clock_report.tcl \
+	        > $(BUILD)/logs/clock_$$corner.log 2>&1 || { tail -n 20 $(BUILD)/logs/clock_$$corner.log; exit 1; }; \
+	    cat $(BUILD)/reports/clock_$$corner.txt | sed -n '1,10p'; \
+	done
+
 # Every check runs, and the target fails if any of them failed
 signoff: finish
 	@status=0; \
 	$(SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
 	python3 scripts/four_state_sim.py || status=1; \
 	python3 scripts/scan_shift_sim.py --netlist $(BUILD)/final.v || status=1; \
 	openroad -python -exit scripts/check_floorplan.py --odb $(BUILD)/final.odb \

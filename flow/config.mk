@@ -95,6 +95,9 @@ export SETUP_MARGIN_PS = 0
 # Share of each layer's tracks that global routing leaves free
 export ROUTE_ADJUSTMENTS = M2 0.6 M3 0.5 M4 0.35 M5 0.2 M6 0.2 M7 0.2
 export ROUTE_ITERATIONS = 64
+
+# Hold margin of the repair on the routed and extracted database
+export ECO_HOLD_MARGIN_PS = 5
 export FILL_CELLS      = $(foreach tag,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(tag) \
                            FILLER_ASAP7_75t_$(tag) DECAPx1_ASAP7_75t_$(tag) \
                            DECAPx2_ASAP7_75t_$(tag) DECAPx4_ASAP7_75t_$(tag) \

@@ -1,0 +1,125 @@
+# ---------------------------------------------------------------------------
+# eco.tcl   Timing repair on the routed and extracted database
+# ---------------------------------------------------------------------------
+#
+# The routed database is extracted and timed. Where setup at SS or hold at SS
+# or FF misses, repair_timing works on the extracted parasitics, the new and
+# changed cells are legalized with every other cell locked, the wires of each
+# net whose pins changed are destroyed, and global and detailed routing run
+# again incrementally. A clean database passes through unchanged.
+
+source flow/common.tcl
+
+set ::clock_tree_built 1
+load_stage $build/route.odb
+dont_use_cells
+set block [ord::get_db_block]
+define_process_corner -ext_model_index 0 X
+
+proc extract {name} {
+    global build platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/$name.spef
+    read_spef -corner ss $build/$name.spef
+    read_spef -corner ff $build/$name.spef
+}
+
+proc slack_ps {scene kind} {
+    sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $kind]
+}
+
+# Pins of every net and the master and place of every cell, to find what a
+# repair changed
+proc design_state {block} {
+    set state [dict create]
+    foreach net [$block getNets] {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set state net:[$net getName] [lsort $pins]
+    }
+    foreach inst [$block getInsts] {
+        dict set state inst:[$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $state
+}
+
+extract eco_before
+report_stage_timing route
+
+set setup_ss [slack_ps ss max]
+set hold_ss [slack_ps ss min]
+set hold_ff [slack_ps ff min]
+puts "eco: routed slack setup ss $setup_ss, hold ss $hold_ss, hold ff $hold_ff ps"
+
+if {$setup_ss < 0 || $hold_ss < 0 || $hold_ff < 0} {
+    set before [design_state $block]
+
+    global_route -start_incremental
+    if {$setup_ss < 0} {
+        repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+    }
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+
+    # Only new and resized cells move
+    set locked {}
+    foreach inst [$block getInsts] {
+        set key inst:[$inst getName]
+        if {[dict exists $before $key] && [lindex [dict get $before $key] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # Nets whose pins changed, and nets of cells that moved or changed
+    set touched [dict create]
+    foreach net [$block getNets] {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        set key net:[$net getName]
+        if {![dict exists $before $key] || [dict get $before $key] ne [lsort $pins]} {
+            dict set touched [$net getName] $net
+        }
+    }
+    foreach inst [$block getInsts] {
+        set key inst:[$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {![dict exists $before $key] || [dict get $before $key] ne $now} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set touched [$net getName] $net
+                }
+            }
+        }
+    }
+    set destroyed 0
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "eco: [dict size $touched] nets touched, $destroyed wires destroyed"
+
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+    check_antennas -report_file $reports/eco_antennas.rpt
+
+    extract eco_after
+} else {
+    puts "eco: nothing to repair"
+}
+
+report_stage_timing eco
+write_db $build/eco.odb
