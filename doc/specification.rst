@@ -687,23 +687,23 @@ reconfig    window, k, gain and map changes in mid-window and on the round
             restore a leaf's set, k of disabled subcarriers
 reports     ``rpt_tready`` in the pattern 1,1,0,1,0,0, low on consecutive
             beats, random and held low, acknowledgments stalling ``cmd_``,
-            reports dropped at every fill level of the queue, counter 4
+            READ_STATUS execution timed while the drain empties a full
+            queue, reports dropped at every fill level of the queue, counter 4
 snapshots   short first set right after reset, back-to-back sets, reuse of
             each buffer with packets missing, short, long, repeated and short
             last packets, zero-energy, identity, swapped, one-column,
-            saturating and spread butterflies
+            saturating and spread butterflies, and butterflies whose centroid
+            products carry no bit between 2\ :sup:`26` and the quotient
 reset       reset in mid-traffic on all interfaces with an acknowledgment half
             sent, a beat waiting on each port for the first cycle after reset,
             reset in mid-window, during the filter-state clear and with a set
             in the datapath
 ==========  ======================================================================
 
-Three faults are out of the testbench's reach. A snapshot bank chip enable
+Two faults are out of the testbench's reach. A snapshot bank chip enable
 stuck high only adds reads whose data no output uses, and shows only with
 ``scan_en`` high. The upper half of status counter 1 needs 65,536 updates
-(about 2.1 million cycles). A report queue that always favours drain reads
-over acknowledgments only delays READ_STATE acknowledgments, for which this
-specification gives no bound.
+(about 2.1 million cycles).
 
 The project's own checks cover what sign-off does not measure. They are
 listed below with what runs them.

@@ -11,9 +11,10 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
-from model.cte_model import (CteModel, divide, READ_STATE, READ_STATUS, SET_GAIN,  # noqa: E402
-                             SET_MAP, SET_REPORT, SET_SHIFT, SET_WINDOW,
-                             TYPE_LEAF_REPORT)
+from model.cte_model import (CteModel, divide, leading_zeros, READ_STATE,  # noqa: E402
+                             READ_STATUS, SET_GAIN, SET_MAP, SET_REPORT, SET_SHIFT,
+                             SET_WINDOW, TYPE_LEAF_REPORT)
+from model.tables import RECIP  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 POOL_FILE = CASES / "snapshot_pool.hex"
@@ -794,6 +795,37 @@ def narrow_taps(seed):
                 return taps
 
 
+def centroid_borrows(numerator, denominator):
+    """The normalizer forms a centroid from the product (N << lz) * RECIP and
+    keeps bits 49 to 42. With bits 41 to 26 clear, a partial-product bit lost
+    at 2^26 or above borrows into the centroid. The search also asks for a set
+    bit at 2^26 in the row of Booth digit 6, which needs that digit at +M and
+    multiplicand bit 14 set."""
+    shift = leading_zeros(denominator)
+    multiplicand = numerator << shift
+    multiplier = RECIP[((denominator << shift) >> 23) & 0xFF]
+    return (((multiplier >> 11) & 7) in (1, 2) and (multiplicand >> 14) & 1
+            and (multiplicand * multiplier >> 26) & 0xFFFF == 0)
+
+
+def borrow_taps(column, position, fixed, fixed_position):
+    """One column (0 is xx and yx, 1 is xy and yy) holds a fixed tap and one
+    tap whose amplitude is scanned until its centroid product borrows, and
+    the other column carries a plain tap."""
+    taps = zero_taps()
+    taps[column + 2][fixed_position] = (16 * fixed[0], 16 * fixed[1])
+    taps[1 - column][7] = (9000, 3000)
+    fixed_energy = fixed[0] ** 2 + fixed[1] ** 2
+    for real in range(1, 2048):
+        for imaginary in range(2048):
+            energy = real * real + imaginary * imaginary
+            if centroid_borrows(position * energy + fixed_position * fixed_energy,
+                                energy + fixed_energy):
+                taps[column][position] = (16 * real, 16 * imaginary)
+                return taps
+    raise ValueError("no borrowing centroid for these taps")
+
+
 def leaves_of(mapping):
     return [mapping.get(s, 0) for s in range(16)]
 
@@ -1251,11 +1283,40 @@ def read_state_in_burst(case, source):
         case.droppable = False
 
 
+# A READ_STATUS taken behind the command register and the other skid entry
+# waits for three acknowledgments of two words. Acknowledgment writes and
+# drain reads take turns on the queue port, so each word is written within
+# two cycles, and each command adds two cycles of its own.
+STATUS_TURN_LIMIT = 3 * (2 * 2 + 2)
+
+
+def status_behind_drain(case):
+    """READ_STATUS packets back to back while the drain reads a queue of
+    acknowledgments at the full rate. No leaf is enabled yet, so no report
+    word takes the port, and a drain that kept the port for itself would
+    hold every acknowledgment until its reads pause."""
+    tags = case.tags
+    case.rpt_mode(RPT_LOW)
+    for _ in range(100):
+        case.command(report_words(tags.take(), 0), neutral=True)
+    case.wait_sent(STREAM_CMD)
+    case.wait_cycles(40)
+
+    case.rpt_mode(RPT_READY)
+    case.rounds(12, RecordSource(0xD7A1))
+    for _ in range(12):
+        case.command(status_words(tags.take(), 0), execute=6, limit=STATUS_TURN_LIMIT)
+    case.wait_sent(STREAM_ALL)
+    case.wait_done(DONE_ACKS)
+
+
 def run_reports():
     case = Case("reports", 505)
     rng = case.random
     tags = case.tags
     start(case)
+
+    status_behind_drain(case)
 
     case.configure([map_words(tags.take(), list(range(16)), 0xFFFF),
                     report_words(tags.take(), 0xFFFF)]
@@ -1380,7 +1441,8 @@ def run_snapshots():
         case.packet(subcarrier, False, packet_beats(sources(subcarrier)), gaps={3: 1, 15: 2})
     case.packet(14, True, packet_beats(sources(14)), length=12)
 
-    # Zero energy, identity, swapped, one column, saturating and spread butterflies
+    # Zero energy, identity, swapped, one column, saturating, spread and
+    # borrowing butterflies
     sources = channel_set(rng)
     special = {0: zero_taps(), 1: identity_taps(0), 2: identity_taps(15), 3: identity_taps(6, 32767),
                4: swapped_taps(4), 5: single_column_taps(rng), 6: tiny_taps(rng),
@@ -1391,6 +1453,8 @@ def run_snapshots():
     special[10] = swapped_column
     special[11] = narrow_taps(1)
     special[12] = narrow_taps(2)
+    special[13] = borrow_taps(0, 6, (-500, 1200), 11)
+    special[14] = borrow_taps(1, 12, (-1500, 200), 2)
     case.snapshot_set(lambda s: special.get(s, sources(s)))
     case.snapshot_set(lambda s: special.get(15 - s, sources(s)))
     case.read_back(addresses=range(128), counters=(1, 2, 3))
