@@ -203,6 +203,16 @@ proc driver_inst {net} {
     return NULL
 }
 
+proc load_count {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 proc scan_input_loads {net} {
     set found {}
     foreach iterm [loads_through_repeaters $net] {
@@ -242,28 +252,28 @@ proc order_chains_by_arrival {block count bin_ps} {
         set flops [chain_order $block $chain]
         set head [[[lindex $flops 0] findITerm SI] getNet]
 
-        # Tail: the input that the last flop drives toward scan_out
-        set tail [[$block findBTerm scan_out\[$chain\]] getNet]
-        set tail_pin ""
-        while {$tail_pin eq ""} {
+        # Tail: the pin nearest the last flop on the path to scan_out whose
+        # net feeds nothing else. A repeater shared with logic stays on the
+        # old flop, because moving its input would move the logic too.
+        set tail_pin [$block findBTerm scan_out\[$chain\]]
+        set tail [$tail_pin getNet]
+        while {1} {
             set driver [driver_inst $tail]
             if {$driver eq "NULL"} {
                 error "scan: scan_out\[$chain\] has no driver"
             }
-            if {$driver eq [lindex $flops end]} {
-                set tail_pin [$block findBTerm scan_out\[$chain\]]
+            if {$driver eq [lindex $flops end] || [load_count $tail] > 1} {
                 break
+            }
+            if {![is_repeater $driver]} {
+                error "scan: [$driver getName] between the last flop and scan_out\[$chain\]"
             }
             foreach iterm [$driver getITerms] {
                 if {[$iterm isInputSignal]} {
-                    set input $iterm
+                    set tail_pin $iterm
                 }
             }
-            if {[driver_inst [$input getNet]] eq [lindex $flops end]} {
-                set tail_pin $input
-            } else {
-                set tail [$input getNet]
-            }
+            set tail [$tail_pin getNet]
         }
 
         # Leaf groups, binned by arrival, latest first
@@ -310,7 +320,7 @@ proc order_chains_by_arrival {block count bin_ps} {
             if {$old ne $previous} {
                 $scan_input disconnect
                 $scan_input connect $previous
-                lappend stale $old
+                lappend stale [$old getName]
             }
             set previous [[$inst findITerm QN] getNet]
         }
@@ -318,10 +328,15 @@ proc order_chains_by_arrival {block count bin_ps} {
         if {$old ne $previous} {
             $tail_pin disconnect
             $tail_pin connect $previous
-            lappend stale $old
+            lappend stale [$old getName]
         }
-        foreach net [lsort -unique $stale] {
-            remove_unloaded_drivers $net
+
+        # By name, because one removal can take a later net with it
+        foreach name [lsort -unique $stale] {
+            set net [$block findNet $name]
+            if {$net ne "NULL"} {
+                remove_unloaded_drivers $net
+            }
         }
         puts "scan: chain $chain ordered as [dict size $groups] leaf groups in [dict size $bins] bins of $bin_ps ps"
     }
