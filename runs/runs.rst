@@ -25,9 +25,16 @@ R03    a8a9d6a    cts (tree)    -112.3    -18,459.3  -51.2    -         -       
 R03    a8a9d6a    cts           -28.4     -31.3      -12.8    -         -       18,148    71.1        100,749
 R03    a8a9d6a    global route  -6.1      -18.7      0.9      0         -       18,278    -           102,457
 R03    a8a9d6a    detail (1st)  -         -          -        -         20,457  -         -           102,457
+R04    7b17bf3    place         -92.9     -3,378.1   -11.6     -         -       16,281    44.5        81,135
+R04    7b17bf3    cts           -0.3      -0.3       8.9       -         -       17,199    47.0        88,101
+R04    7b17bf3    global route  -2.0      -4.7       10.0      0         -       17,249    42.2        88,730
+R04    7b17bf3    detail route  -         -          -         -         0       -         -           88,730
+R05    007a908    global route  -2.6      -8.1       9.7       0         -       -         43.3        88,719
+R05    007a908    detail (RCX)  -18.4     -37.7      1.1       -         0       17,248    -           88,719
 =====  =========  ============  ========  =========  =======  ========  ======  ========  ==========  =========
 
-R02 ran on an uncommitted snapshot of the RTL at ``LANES = 4``. R03 ran the
+R04's netlist was wrong after the tree (see its record), so its figures
+after placement describe the flow, not a usable design. R02 ran on an uncommitted snapshot of the RTL at ``LANES = 4``. R03 ran the
 stages after placement by calling the stage scripts with the environment that
 make gives them, because the stage hashes of its build folder were lost when
 a later make call began synthesis again. The scripts and settings were those
@@ -43,3 +50,6 @@ Each record gives the tool's own lines, the diagnosis and the fix.
 * ``r02_first_placement.rst``: the window-close scale path and its fix.
 * ``r03_first_full_pass.rst``: clock tree, global routing, the first
   detailed routing iteration and sign-off checks of the clock-tree netlist.
+* ``r04_chain_order_and_route.rst``: chains reordered on the tree, per-layer
+  routing adjustments, the first converged detailed routing, the equivalence
+  failure that the reorder caused and its fix, and R05's extracted timing.

@@ -13,7 +13,7 @@ SRAMs dark with their pin edge in red).
 
 ## Status
 
-The block is **not signed off**. The RTL, the reference model, the testbench and the flow are complete at full size,
+The block is **not signed off**. Latest run R05 (commit 007a908): global routing had no overflow, detailed routing reached zero violations, and extracted timing read WNS -18.4 ps at SS and hold +1.1 ps at FF. The ECO stage (`flow/eco.tcl`) then crashed in incremental global routing, so no final database, GDS or full sign-off run exists yet (runs/r04_chain_order_and_route.rst). RTL changes since freeze: the report queue's 11-word rule (design review C1), the acknowledgment header register (rtl check report) and the normalizer multiplier (R03 placement timing). Mutants: 29 of 30 and 19 of 20 in control logic; the two survivors (a snapshot bank enable stuck high, equivalent with `scan_en` low, and the upper half of status counter 1, which needs 2.1 million cycles) are listed in doc/specification.rst. Figures below that name R03 are older. The RTL, the reference model, the testbench and the flow are complete at full size,
 and the RTL is frozen at commit a8a9d6a with the die outline 211.248 x 132.030 um (27,891 um², core 209.088 x 129.870
 um). Run R03 has been taken through placement, clock tree and global routing (no overflow, WNS -6.1 ps at SS); its
 detailed routing had not converged when these figures were taken, so no GDS, extracted timing, IR drop, DRC or LVS
@@ -64,7 +64,7 @@ with pytest and docutils, and the `signoff` command, which is the project's sign
 | --- | --- |
 | `make test` | the test command of CI: model tests, `signoff --only lock,design,bench,coverage,mutants`, the four-state simulation, the flow through placement, the floorplan check and `signoff --early` on the placed database |
 | `make finish` | RTL to GDS and the hand-off views in `build/flow` (synth, floorplan, pdn, place, cts, route, finish) |
-| `make signoff` | `make finish`, the full `signoff run`, and the own checks (scan shift through every chain, four-state simulation, floorplan check on the final database) |
+| `make signoff` | `make finish`, the full `signoff run`, and the own checks (clock report of insertion delay and skew at ss, tt and ff, scan shift through every chain, four-state simulation, floorplan check on the final database) |
 | `make picture` | the layout picture of the placed database |
 | `python3 tests/gen_cases.py` | regenerates the bench vectors in `tests/cases/` from the reference model |
 
