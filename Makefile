@@ -42,9 +42,10 @@ PDN_VARS       = $(COMMON_VARS) MACRO_HALO M7_RESERVE_STEP PDN_M5_PITCH \
 PLACE_VARS     = $(COMMON_VARS) PLACE_DENSITY SCAN_CHAINS
 CTS_VARS       = $(COMMON_VARS) CTS_BUFFERS CTS_ROOT_BUFFER HOLD_MARGIN_PS \
                  SETUP_MARGIN_PS SCAN_CHAINS SCAN_BIN_PS
-GRT_VARS       = $(COMMON_VARS) HOLD_MARGIN_PS SETUP_MARGIN_PS ROUTE_ADJUSTMENTS
+GRT_VARS       = $(COMMON_VARS) HOLD_MARGIN_PS GRT_SETUP_MARGIN_PS ROUTE_ADJUSTMENTS
 ROUTE_VARS     = $(COMMON_VARS) ROUTE_ITERATIONS
-ECO_VARS       = $(COMMON_VARS) ROUTE_ITERATIONS SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS
+ECO_VARS       = $(COMMON_VARS) ROUTE_ITERATIONS SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS \
+                 ROUTE_ADJUSTMENTS
 FINISH_VARS    = $(COMMON_VARS) FILL_CELLS
 
 # ---------------------------------------------------------------------------
@@ -101,8 +102,15 @@ $(BUILD)/grt.odb: $(BUILD)/cts.odb FORCE
 $(BUILD)/route.odb: $(BUILD)/grt.odb FORCE
 	$(call run_stage,route,$(FLOW_COMMON) flow/route.tcl $<,$(ROUTE_VARS),$(OPENROAD) flow/route.tcl)
 
+# The full reroute runs only when the incremental detailed route of the
+# repair fails (see flow/eco_reroute.tcl)
+ECO = { rm -f $(BUILD)/eco_repaired.odb; $(OPENROAD) flow/eco.tcl \
+	    || { test -f $(BUILD)/eco_repaired.odb \
+	         && echo "eco: incremental detailed route failed, routing every signal net again" \
+	         && $(OPENROAD) flow/eco_reroute.tcl; }; }
+
 $(BUILD)/eco.odb: $(BUILD)/route.odb FORCE
-	$(call run_stage,eco,$(FLOW_COMMON) flow/eco.tcl $<,$(ECO_VARS),$(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco,$(FLOW_COMMON) flow/eco.tcl flow/eco_reroute.tcl $<,$(ECO_VARS),$(ECO))
 
 FINISH = { $(OPENROAD) flow/finish.tcl \
 	       && for corner in ss tt ff; do VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done \

@@ -88,6 +88,11 @@ export SCAN_BIN_PS     = 10
 export HOLD_MARGIN_PS  = 10
 export SETUP_MARGIN_PS = 0
 
+# Setup margin of the repair on global routes. R05 lost 15.8 ps of SS setup
+# slack from the global-route estimate (-2.6 ps) to the extracted routing
+# (-18.4 ps), so the repair there aims that far above zero.
+export GRT_SETUP_MARGIN_PS = 15
+
 # ---------------------------------------------------------------------------
 # Routing and finish
 # ---------------------------------------------------------------------------

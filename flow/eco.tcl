@@ -7,6 +7,12 @@
 # changed cells are legalized with every other cell locked, the wires of each
 # net whose pins changed are destroyed, and global and detailed routing run
 # again incrementally. A clean database passes through unchanged.
+#
+# The repaired, legalized and globally rerouted database is written to
+# eco_repaired.odb ahead of detailed routing. The incremental detailed route
+# can stop on a net that the repair did not touch (R05: 'checkConnectivity
+# break' on an input port net, then a crash); the Makefile then runs
+# eco_reroute.tcl, which routes every signal net again on the kept guides.
 
 source flow/common.tcl
 
@@ -113,6 +119,7 @@ if {$setup_ss < 0 || $hold_ss < 0 || $hold_ff < 0} {
     puts "eco: [dict size $touched] nets touched, $destroyed wires destroyed"
 
     global_route -end_incremental
+    write_db $build/eco_repaired.odb
     detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
     check_antennas -report_file $reports/eco_antennas.rpt
 

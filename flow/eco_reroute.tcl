@@ -1,0 +1,52 @@
+# ---------------------------------------------------------------------------
+# eco_reroute.tcl   Detailed routing of the repaired database from its guides
+# ---------------------------------------------------------------------------
+#
+# Runs only when the incremental detailed route of eco.tcl failed. It loads
+# the database that eco.tcl wrote after repair, legalization and incremental
+# global routing, destroys the wires of every signal net (power and ground
+# are special nets and stay), and routes the block again as grt.tcl and
+# route.tcl do: global routing with the same layer adjustments, so that every
+# guide covers the pins where they now stand, then detailed routing. A net
+# whose guide missed a moved pin is the likely cause of the failure, so the
+# guides are not kept.
+
+source flow/common.tcl
+
+set ::clock_tree_built 1
+load_stage $build/eco_repaired.odb
+set block [ord::get_db_block]
+define_process_corner -ext_model_index 0 X
+
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco_reroute: $destroyed signal wires destroyed"
+if {$destroyed == 0} {
+    error "eco_reroute: no routed signal net in eco_repaired.odb"
+}
+
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/eco_congestion.rpt -verbose
+
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+check_antennas -report_file $reports/eco_antennas.rpt
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_after.spef
+read_spef -corner ss $build/eco_after.spef
+read_spef -corner ff $build/eco_after.spef
+report_stage_timing eco
+
+write_db $build/eco.odb
