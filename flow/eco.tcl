@@ -62,6 +62,23 @@ puts "eco: routed slack setup ss $setup_ss, hold ss $hold_ss, hold ff $hold_ff p
 if {$setup_ss < 0 || $hold_ss < 0 || $hold_ff < 0} {
     set before [design_state $block]
 
+    # Port nets and port buffers stay as built: the net that stopped R05's
+    # incremental detailed route was an input port net, and the port paths
+    # keep the timing that the budgets were closed on
+    set port_cells 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        $net setDoNotTouch 1
+        foreach iterm [$net getITerms] {
+            [$iterm getInst] setDoNotTouch 1
+            incr port_cells
+        }
+    }
+    puts "eco: port nets and $port_cells port cells held"
+
     global_route -start_incremental
     if {$setup_ss < 0} {
         repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
@@ -83,6 +100,15 @@ if {$setup_ss < 0 || $hold_ss < 0 || $hold_ff < 0} {
         $inst setPlacementStatus PLACED
     }
     check_placement -verbose
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            $net setDoNotTouch 0
+            foreach iterm [$net getITerms] {
+                [$iterm getInst] setDoNotTouch 0
+            }
+        }
+    }
 
     # Nets whose pins changed, and nets of cells that moved or changed
     set touched [dict create]
