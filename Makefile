@@ -102,12 +102,11 @@ $(BUILD)/grt.odb: $(BUILD)/cts.odb FORCE
 $(BUILD)/route.odb: $(BUILD)/grt.odb FORCE
 	$(call run_stage,route,$(FLOW_COMMON) flow/route.tcl $<,$(ROUTE_VARS),$(OPENROAD) flow/route.tcl)
 
-# The full reroute runs only when the incremental detailed route of the
-# repair fails (see flow/eco_reroute.tcl)
-ECO = { rm -f $(BUILD)/eco_repaired.odb; $(OPENROAD) flow/eco.tcl \
-	    || { test -f $(BUILD)/eco_repaired.odb \
-	         && echo "eco: incremental detailed route failed, routing every signal net again" \
-	         && $(OPENROAD) flow/eco_reroute.tcl; }; }
+# eco.tcl writes eco.odb when the routed database meets timing, and
+# eco_repaired.odb when it repaired it; eco_reroute.tcl then routes that again
+ECO = { rm -f $(BUILD)/eco_repaired.odb $(BUILD)/eco.odb; $(OPENROAD) flow/eco.tcl \
+	    && if [ -f $(BUILD)/eco_repaired.odb ]; then $(OPENROAD) flow/eco_reroute.tcl; fi \
+	    && test -f $(BUILD)/eco.odb; }
 
 $(BUILD)/eco.odb: $(BUILD)/route.odb FORCE
 	$(call run_stage,eco,$(FLOW_COMMON) flow/eco.tcl flow/eco_reroute.tcl $<,$(ECO_VARS),$(ECO))

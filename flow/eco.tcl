@@ -3,16 +3,18 @@
 # ---------------------------------------------------------------------------
 #
 # The routed database is extracted and timed. Where setup at SS or hold at SS
-# or FF misses, repair_timing works on the extracted parasitics, the new and
-# changed cells are legalized with every other cell locked, the wires of each
-# net whose pins changed are destroyed, and global and detailed routing run
-# again incrementally. A clean database passes through unchanged.
+# or FF misses, repair_timing works on the extracted parasitics with the port
+# nets held, and the new and changed cells are legalized with every other
+# cell locked. The repaired database goes to eco_repaired.odb, and the
+# Makefile then runs eco_reroute.tcl, which routes every signal net again
+# and writes eco.odb. A clean database goes to eco.odb unchanged.
 #
-# The repaired, legalized and globally rerouted database is written to
-# eco_repaired.odb ahead of detailed routing. The incremental detailed route
-# can stop on a net that the repair did not touch (R05: 'checkConnectivity
-# break' on an input port net, then a crash); the Makefile then runs
-# eco_reroute.tcl, which routes every signal net again on the kept guides.
+# The detailed router was not run incrementally on the repaired database
+# because it failed twice: R05 stopped on 'checkConnectivity break' at an
+# input port net and crashed, and in R06 the router's first iteration over
+# the whole block stood at 997,622 violations and 35 GB at 30% (5.5 minutes
+# in; 25,577 at the end of the first iteration of a fresh route) and was
+# stopped by hand. A full route of this block takes about 85 minutes.
 
 source flow/common.tcl
 
@@ -146,13 +148,9 @@ if {$setup_ss < 0 || $hold_ss < 0 || $hold_ff < 0} {
 
     global_route -end_incremental
     write_db $build/eco_repaired.odb
-    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-    check_antennas -report_file $reports/eco_antennas.rpt
-
-    extract eco_after
+    puts "eco: repaired database written, eco_reroute.tcl routes it"
 } else {
     puts "eco: nothing to repair"
+    report_stage_timing eco
+    write_db $build/eco.odb
 }
-
-report_stage_timing eco
-write_db $build/eco.odb

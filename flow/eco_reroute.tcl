@@ -1,15 +1,13 @@
 # ---------------------------------------------------------------------------
-# eco_reroute.tcl   Detailed routing of the repaired database from its guides
+# eco_reroute.tcl   Global and detailed routing of the repaired database
 # ---------------------------------------------------------------------------
 #
-# Runs only when the incremental detailed route of eco.tcl failed. It loads
-# the database that eco.tcl wrote after repair, legalization and incremental
-# global routing, destroys the wires of every signal net (power and ground
-# are special nets and stay), and routes the block again as grt.tcl and
+# Runs when eco.tcl repaired the routed database. It loads the database that
+# eco.tcl wrote after repair, legalization and incremental global routing,
+# destroys the wires of every signal net (power and ground are special nets
+# and stay), and routes the block again as grt.tcl and
 # route.tcl do: global routing with the same layer adjustments, so that every
-# guide covers the pins where they now stand, then detailed routing. A net
-# whose guide missed a moved pin is the likely cause of the failure, so the
-# guides are not kept.
+# guide covers the pins where they now stand, then detailed routing.
 
 source flow/common.tcl
 
