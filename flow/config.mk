@@ -101,8 +101,12 @@ export GRT_SETUP_MARGIN_PS = 15
 export ROUTE_ADJUSTMENTS = M2 0.6 M3 0.5 M4 0.35 M5 0.2 M6 0.2 M7 0.2
 export ROUTE_ITERATIONS = 64
 
-# Hold margin of the repair on the routed and extracted database
-export ECO_HOLD_MARGIN_PS = 5
+# Margins of the repair on the routed and extracted database. The repaired
+# database is routed again from scratch, and R06's route moved setup at SS by
+# -9.7 ps and hold at FF by -8.8 ps from the global-route estimate, so the
+# repair keeps some of that in hand.
+export ECO_SETUP_MARGIN_PS = 5
+export ECO_HOLD_MARGIN_PS = 10
 export FILL_CELLS      = $(foreach tag,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(tag) \
                            FILLER_ASAP7_75t_$(tag) DECAPx1_ASAP7_75t_$(tag) \
                            DECAPx2_ASAP7_75t_$(tag) DECAPx4_ASAP7_75t_$(tag) \

@@ -3,7 +3,8 @@
 # ---------------------------------------------------------------------------
 #
 # The routed database is extracted and timed. Where setup at SS or hold at SS
-# or FF misses, repair_timing works on the extracted parasitics with the port
+# or FF misses, or slew or capacitance exceeds its limit, repair_design and
+# repair_timing work on the extracted parasitics with the port
 # nets held, and the new and changed cells are legalized with every other
 # cell locked. The repaired database goes to eco_repaired.odb, and the
 # Makefile then runs eco_reroute.tcl, which routes every signal net again
@@ -30,6 +31,11 @@ proc extract {name} {
     write_spef $build/$name.spef
     read_spef -corner ss $build/$name.spef
     read_spef -corner ff $build/$name.spef
+    # The port budgets count from the mean arrival, so the SDC is read again
+    # on the extracted parasitics: read at load time it took its reference
+    # register from estimates, and R06's routed hold at input ports read
+    # +0.9 ps at FF here against -6.1 ps in sign-off
+    read_constraints
 }
 
 proc slack_ps {scene kind} {
@@ -59,9 +65,11 @@ report_stage_timing route
 set setup_ss [slack_ps ss max]
 set hold_ss [slack_ps ss min]
 set hold_ff [slack_ps ff min]
-puts "eco: routed slack setup ss $setup_ss, hold ss $hold_ss, hold ff $hold_ff ps"
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts "eco: routed slack setup ss $setup_ss, hold ss $hold_ss, hold ff $hold_ff ps; $slew_misses slew and $cap_misses capacitance misses"
 
-if {$setup_ss < 0 || $hold_ss < 0 || $hold_ff < 0} {
+if {$setup_ss < 0 || $hold_ss < 0 || $hold_ff < 0 || $slew_misses > 0 || $cap_misses > 0} {
     set before [design_state $block]
 
     # Port nets and port buffers stay as built: the net that stopped R05's
@@ -82,9 +90,10 @@ if {$setup_ss < 0 || $hold_ss < 0 || $hold_ff < 0} {
     puts "eco: port nets and $port_cells port cells held"
 
     global_route -start_incremental
-    if {$setup_ss < 0} {
-        repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
-    }
+    # Slew on the extracted wires: R06 had 151 pins over the kit's 320 ps at
+    # SS, loads of nets with over 100 pins that the estimates kept under it
+    repair_design
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
 
     # Only new and resized cells move

@@ -45,6 +45,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco_after.spef
 read_spef -corner ss $build/eco_after.spef
 read_spef -corner ff $build/eco_after.spef
+read_constraints
 report_stage_timing eco
 
 write_db $build/eco.odb
