@@ -169,10 +169,13 @@ clock-report: $(BUILD)/final.gds
 	    cat $(BUILD)/reports/clock_$$corner.txt | sed -n '1,10p'; \
 	done
 
-# Every check runs, and the target fails if any of them failed
+# Every check runs, and the target fails if any of them failed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_FLAGS ?=
 signoff: finish
 	@status=0; \
-	$(SIGNOFF) || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	python3 scripts/four_state_sim.py || status=1; \
 	python3 scripts/scan_shift_sim.py --netlist $(BUILD)/final.v || status=1; \

@@ -161,5 +161,7 @@ if {$setup_ss < 0 || $hold_ss < 0 || $hold_ff < 0 || $slew_misses > 0 || $cap_mi
 } else {
     puts "eco: nothing to repair"
     report_stage_timing eco
-    write_db $build/eco.odb
+    # The routed database itself, since extraction dropped the router's
+    # patches from the one in memory
+    file copy -force $build/route.odb $build/eco.odb
 }

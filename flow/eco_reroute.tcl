@@ -41,11 +41,14 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/eco_cong
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 check_antennas -report_file $reports/eco_antennas.rpt
 
+# The database goes out before extraction, which drops the router's patches
+# (R06 wrote it after extraction: sign-off then read 22,211 M2 minimum-area
+# misses and 13 M2 shapes missing from the GDS)
+write_db $build/eco.odb
+
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco_after.spef
 read_spef -corner ss $build/eco_after.spef
 read_spef -corner ff $build/eco_after.spef
 read_constraints
 report_stage_timing eco
-
-write_db $build/eco.odb
