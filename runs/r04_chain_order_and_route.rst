@@ -140,7 +140,8 @@ antenna violation. The ECO stage extracted the routed database and read::
 
     eco: routed slack setup ss -18.4, hold ss 3.8, hold ff 1.1 ps
 
-Its repair then stopped in global routing of the changed nets::
+Its repair then stopped in the detailed routing of the changed nets (the
+message is the detailed router's; R06's record gives the follow-up)::
 
     Error: checkConnectivity break, net cmd_tdata[50]
     Segmentation fault      openroad ... flow/eco.tcl

@@ -31,9 +31,18 @@ R04    7b17bf3    global route  -2.0      -4.7       10.0      0         -      
 R04    7b17bf3    detail route  -         -          -         -         0       -         -           88,730
 R05    007a908    global route  -2.6      -8.1       9.7       0         -       -         43.3        88,719
 R05    007a908    detail (RCX)  -18.4     -37.7      1.1       -         0       17,248    -           88,719
+R06    277fbbb    cts           -0.3      -0.3       8.9       -         -       17,199    47.0        88,100
+R06    277fbbb    global route  5.2       0.0        9.7       0         -       17,257    53.1        88,798
+R06    277fbbb    detail (RCX)  -4.5      -5.2       -3.6      -         0       17,257    73.4        88,798
+R06    3d43ab3    ECO (RCX)     -23.6     -64.9      -5.1      0         0       17,275    65.3        89,034
+R06    3d43ab3    sign-off      -23.6     -64.9      -6.7      -         open    17,275    -           89,034
 =====  =========  ============  ========  =========  =======  ========  ======  ========  ==========  =========
 
-R04's netlist was wrong after the tree (see its record), so its figures
+R06's rows after detailed routing come from extracted parasitics with the
+SDC read on them (its own hold figure at the routed stage read +0.9 ps before
+that). Its sign-off row is the full ``signoff`` run; its DRC column reads
+"open", with the counts in the record (routing and layout rule misses from
+patches that the ECO stage dropped). R04's netlist was wrong after the tree (see its record), so its figures
 after placement describe the flow, not a usable design. R02 ran on an uncommitted snapshot of the RTL at ``LANES = 4``. R03 ran the
 stages after placement by calling the stage scripts with the environment that
 make gives them, because the stage hashes of its build folder were lost when
@@ -53,3 +62,6 @@ Each record gives the tool's own lines, the diagnosis and the fix.
 * ``r04_chain_order_and_route.rst``: chains reordered on the tree, per-layer
   routing adjustments, the first converged detailed routing, the equivalence
   failure that the reorder caused and its fix, and R05's extracted timing.
+* ``r06_eco_and_signoff.rst``: the global-route setup aim, the routed ECO
+  (incremental detailed route abandoned, full reroute), the first full
+  sign-off run on a GDS, and the router patches that the ECO stage dropped.
