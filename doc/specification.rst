@@ -717,9 +717,15 @@ routing layers, M7 reservation, scan chains,
 SLVT share
 worst setup slack of the leaf loop            timing summary of each flow stage, listed
                                               in each run's table
-clock skew and insertion delay                reports of the clock tree stage
-scan shift through all chains                 own simulation (planned)
-no control output unknown after reset         four-state simulation in Icarus (planned)
-M7 reservation in the routed layout and in    own check (planned)
-the abstract LEF
+clock skew and insertion delay, port          ``scripts/clock_report.tcl`` at SS, TT and FF
+registers against the mean arrival            on the final database (``make clock-report``,
+                                              part of ``make signoff``)
+scan shift through all chains                 ``scripts/scan_shift_sim.py`` on the final
+                                              netlist (``make signoff``)
+no control output unknown after reset         ``scripts/four_state_sim.py`` in Icarus
+                                              (``make test`` and ``make signoff``)
+M7 reservation in the routed layout           floorplan check on the final database
+                                              (``make signoff``)
+M7 reservation in the abstract LEF            not checked: finish.tcl removes the M7
+                                              obstructions before it writes the abstract
 ============================================  ==============================================
