@@ -84,7 +84,7 @@ the SDC again after extraction (commit 3d43ab3). The worst port register,
 falling order of arrival, so each chain ends on one of the earliest-clocked
 flops, and that flop is a port register. Ending each chain on a flop near the
 mean arrival would remove the cause; it changes the tree stage and needs a
-full run from there, which this session had no time left for.
+full run from there, which R06 did not include.
 
 4. ECO stage
 ============
@@ -213,8 +213,8 @@ session (arrivals in ps from the ``clk`` port, with the mode's derates)::
     ff      port_registers_from_mean_ps -1.0 to +37.9
 
 The own report counts the first and last flops of the functional port paths;
-they lie up to 39.6 ps after the mean flop arrival, over the 30 ps that the
-first full pass set. Sign-off also counts the scan chain ends, and finds three
+they lie up to 39.6 ps after the mean flop arrival, over the project's
+target of 30 ps. Sign-off also counts the scan chain ends, and finds three
 registers early by 49.0 ps against its 44.4 ps (5% of the period). The SRAM
 clock pins, hung on leaves of the register tree, arrive at 428 to 453 ps,
 27 to 52 ps after the mean flop arrival at SS; their balance against the
