@@ -248,5 +248,7 @@ database.
   here), and the entry-select fan-out of the filter's read multiplexer.
 * Slew: ``repair_design`` on extracted parasitics changed only 8 nets
   (EST-0027: wire-load estimates for changed nets).
+* Clock slew at TT: the one pin over is a flop 30 um from its BUFx8 leaf
+  driver (``clkbuf_4_3_0_u_filter.g_entry[8].entry_clk``, 9 sinks).
 * Port register skew: end each scan chain on a flop near the mean arrival
   instead of the earliest; this changes the tree stage.
