@@ -44,8 +44,9 @@ CTS_VARS       = $(COMMON_VARS) CTS_BUFFERS CTS_ROOT_BUFFER HOLD_MARGIN_PS \
                  SETUP_MARGIN_PS SCAN_CHAINS SCAN_BIN_PS
 GRT_VARS       = $(COMMON_VARS) HOLD_MARGIN_PS GRT_SETUP_MARGIN_PS ROUTE_ADJUSTMENTS
 ROUTE_VARS     = $(COMMON_VARS) ROUTE_ITERATIONS
-ECO_VARS       = $(COMMON_VARS) ROUTE_ITERATIONS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS \
-                 ROUTE_ADJUSTMENTS
+ECO_VARS       = $(COMMON_VARS) ROUTE_ITERATIONS ECO_ROUNDS ECO_SETUP_MARGIN_PS \
+                 ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN ECO_PORT_SKEW_PS ECO_CLOCK_SLEW_PS \
+                 CTS_BUFFERS
 FINISH_VARS    = $(COMMON_VARS) FILL_CELLS
 
 # ---------------------------------------------------------------------------
@@ -102,14 +103,21 @@ $(BUILD)/grt.odb: $(BUILD)/cts.odb FORCE
 $(BUILD)/route.odb: $(BUILD)/grt.odb FORCE
 	$(call run_stage,route,$(FLOW_COMMON) flow/route.tcl $<,$(ROUTE_VARS),$(OPENROAD) flow/route.tcl)
 
-# eco.tcl writes eco.odb when the routed database meets timing, and
-# eco_repaired.odb when it repaired it; eco_reroute.tcl then routes that again
-ECO = { rm -f $(BUILD)/eco_repaired.odb $(BUILD)/eco.odb; $(OPENROAD) flow/eco.tcl \
-	    && if [ -f $(BUILD)/eco_repaired.odb ]; then $(OPENROAD) flow/eco_reroute.tcl; fi \
-	    && test -f $(BUILD)/eco.odb; }
+# Rounds of extraction (eco_extract.tcl) and repair with routing (eco.tcl), each on the last round's database, until a round finds nothing
+# to repair or ECO_ROUNDS have run; the last database becomes eco.odb
+ECO = { rm -f $(BUILD)/eco.odb $(BUILD)/eco_round*.odb; in=$(BUILD)/route.odb; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	    echo "=== eco round $$round on $$in"; \
+	    ECO_DB_IN=$$in ECO_SPEF=$(BUILD)/eco_round$$round.spef $(OPENROAD) flow/eco_extract.tcl || exit 1; \
+	    ECO_ROUND=$$round ECO_DB_IN=$$in ECO_SPEF=$(BUILD)/eco_round$$round.spef \
+	        ECO_DB_OUT=$(BUILD)/eco_round$$round.odb $(OPENROAD) flow/eco.tcl || exit 1; \
+	    [ -f $(BUILD)/eco_round$$round.odb ] || break; \
+	    in=$(BUILD)/eco_round$$round.odb; \
+	done; \
+	cp $$in $(BUILD)/eco.odb; }
 
 $(BUILD)/eco.odb: $(BUILD)/route.odb FORCE
-	$(call run_stage,eco,$(FLOW_COMMON) flow/eco.tcl flow/eco_reroute.tcl $<,$(ECO_VARS),$(ECO))
+	$(call run_stage,eco,$(FLOW_COMMON) flow/clock_sinks.tcl flow/eco_extract.tcl flow/eco.tcl $<,$(ECO_VARS),$(ECO))
 
 FINISH = { $(OPENROAD) flow/finish.tcl \
 	       && for corner in ss tt ff; do VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done \

@@ -101,12 +101,22 @@ export GRT_SETUP_MARGIN_PS = 15
 export ROUTE_ADJUSTMENTS = M2 0.6 M3 0.5 M4 0.35 M5 0.2 M6 0.2 M7 0.2
 export ROUTE_ITERATIONS = 64
 
-# Margins of the repair on the routed and extracted database. The repaired
-# database is routed again from scratch, and R06's route moved setup at SS by
-# -9.7 ps and hold at FF by -8.8 ps from the global-route estimate, so the
-# repair keeps some of that in hand.
-export ECO_SETUP_MARGIN_PS = 5
-export ECO_HOLD_MARGIN_PS = 10
+# ECO rounds on the routed and extracted database (flow/eco.tcl). Each
+# repairing round routes the block again in detail, on the old guides for
+# untouched nets, so the margins cover the change in wiring: setup and hold
+# at the worst corner in ps, and slew and capacitance in percent of the
+# cells' limits.
+export ECO_ROUNDS          = 3
+export ECO_SETUP_MARGIN_PS = 12
+export ECO_HOLD_MARGIN_PS  = 12
+export ECO_SLEW_MARGIN     = 10
+# Port registers clocked earlier than this before the mean flop arrival at
+# SS get a clock buffer (sign-off's limit is 5% of the period, 44.4 ps; the
+# project's target is 30 ps)
+export ECO_PORT_SKEW_PS    = 25
+# Flop clock pins over this slew at TT get a clock buffer beside them
+# (sign-off's limit is 60 ps at TT)
+export ECO_CLOCK_SLEW_PS   = 55
 export FILL_CELLS      = $(foreach tag,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(tag) \
                            FILLER_ASAP7_75t_$(tag) DECAPx1_ASAP7_75t_$(tag) \
                            DECAPx2_ASAP7_75t_$(tag) DECAPx4_ASAP7_75t_$(tag) \

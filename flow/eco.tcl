@@ -1,167 +1,361 @@
 # ---------------------------------------------------------------------------
-# eco.tcl   Timing repair on the routed and extracted database
+# eco.tcl   One round of repair on the routed and extracted database
 # ---------------------------------------------------------------------------
 #
-# The routed database is extracted and timed. Where setup at SS or hold at SS
-# or FF misses, or slew or capacitance exceeds its limit, repair_design and
-# repair_timing work on the extracted parasitics with the port
-# nets held, and the new and changed cells are legalized with every other
-# cell locked. The repaired database goes to eco_repaired.odb, and the
-# Makefile then runs eco_reroute.tcl, which routes every signal net again
-# and writes eco.odb. A clean database goes to eco.odb unchanged.
+# ECO_ROUND   round number, for names and reports
+# ECO_DB_IN   routed database
+# ECO_SPEF    its parasitics (flow/eco_extract.tcl, a session of its own)
+# ECO_DB_OUT  repaired and routed database, written only when something was
+#             repaired; the Makefile runs rounds until one finds nothing
 #
-# The detailed router was not run incrementally on the repaired database
-# because it failed twice: R05 stopped on 'checkConnectivity break' at an
-# input port net and crashed, and in R06 the router's first iteration over
-# the whole block stood at 997,622 violations and 35 GB at 30% (5.5 minutes
-# in; 25,577 at the end of the first iteration of a fresh route) and was
-# stopped by hand. A full route of this block takes about 85 minutes.
+# The database is timed at SS, TT and FF on its extracted parasitics. A round
+# repairs when any of these miss:
+#   - setup at SS, hold at any corner;
+#   - slew or capacitance limits of the cells;
+#   - port registers clocked earlier than ECO_PORT_SKEW_PS before the mean
+#     flop arrival at SS (sign-off's port skew check counts the scan chain
+#     ends, which the chain order puts on early-clocked flops);
+#   - clock pins of flops over ECO_CLOCK_SLEW_PS at TT (sign-off's clock
+#     slew limit is 60 ps at TT).
+# Early port registers get a clock buffer of their own in front of the clock
+# pin, and clock pins over the slew limit one next to them. Then
+# repair_design, repair_timing for setup and hold, and a delay buffer on the
+# data pin of any hold endpoint that repair_timing leaves. New and changed
+# cells are legalized with every other cell locked, the nets whose pins
+# changed or moved get new guides from an incremental global route, and the
+# detailed router routes every signal net again on the guides (see below). A
+# round fails if the router ends with any violation.
+#
+# This session never extracts (see flow/eco_extract.tcl), so the database it
+# writes keeps the router's patches. R06 routed the whole block again after a
+# new global route of every net, which cost 29.8 ps of setup; the guides of
+# untouched nets now stay as they were.
 
 source flow/common.tcl
+source flow/clock_sinks.tcl
+
+foreach name {ECO_ROUND ECO_DB_IN ECO_SPEF ECO_DB_OUT} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "eco: $name is not set"
+    }
+}
+set round $::env(ECO_ROUND)
+set corners {ss tt ff}
 
 set ::clock_tree_built 1
-load_stage $build/route.odb
+load_stage $::env(ECO_DB_IN) $corners
 dont_use_cells
 set block [ord::get_db_block]
-define_process_corner -ext_model_index 0 X
-
-proc extract {name} {
-    global build platform
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/$name.spef
-    read_spef -corner ss $build/$name.spef
-    read_spef -corner ff $build/$name.spef
-    # The port budgets count from the mean arrival, so the SDC is read again
-    # on the extracted parasitics: read at load time it took its reference
-    # register from estimates, and R06's routed hold at input ports read
-    # +0.9 ps at FF here against -6.1 ps in sign-off
-    read_constraints
+set micron [$block getDbUnitsPerMicron]
+foreach corner $corners {
+    read_spef -corner $corner $::env(ECO_SPEF)
 }
+# The port budgets count from the mean arrival, so the SDC is read again on
+# the extracted parasitics (read at load time, the reference register came
+# from estimates: R06's flow read hold +0.9 ps at an input port where
+# sign-off read -6.1 ps)
+read_constraints
+report_stage_timing eco${round}_in
 
 proc slack_ps {scene kind} {
     sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $kind]
 }
 
-# Pins of every net and the master and place of every cell, to find what a
-# repair changed
-proc design_state {block} {
-    set state [dict create]
-    foreach net [$block getNets] {
-        set pins {}
-        foreach iterm [$net getITerms] {
-            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        }
-        dict set state net:[$net getName] [lsort $pins]
-    }
+proc flop_clock_pins {block} {
+    set pins {}
     foreach inst [$block getInsts] {
-        dict set state inst:[$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[sequential_pin $inst] eq "CLK" && ![[$inst getMaster] isBlock]} {
+            lappend pins [$inst getName]/CLK
+        }
     }
-    return $state
+    return $pins
 }
 
-extract eco_before
-report_stage_timing route
+# Late arrival at SS (the sign-off corner that binds the port skew), in ps
+proc late_arrival {pin} {
+    get_property [get_pins $pin] arrival_max_rise
+}
+
+proc mean_flop_arrival {block} {
+    set sum 0.0
+    set pins [flop_clock_pins $block]
+    foreach pin $pins {
+        set sum [expr {$sum + [late_arrival $pin]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+proc early_port_registers {block} {
+    set mean [mean_flop_arrival $block]
+    set early {}
+    foreach pin [port_registers $block] {
+        if {[string match */CLK $pin]} {
+            set offset [expr {[late_arrival $pin] - $mean}]
+            if {$offset < -$::env(ECO_PORT_SKEW_PS)} {
+                lappend early $pin $offset
+            }
+        }
+    }
+    return $early
+}
+
+# Clock slew at TT, in ps; the first filter is the worst corner's value
+proc tt_clock_slew {pin} {
+    utl::redirectStringBegin
+    report_slews -scenes tt [get_pins $pin]
+    set text [utl::redirectStringEnd]
+    set worst 0.0
+    foreach {- value} [regexp -all -inline {[0-9.]+:([0-9.]+)} $text] {
+        set worst [expr {max($worst, $value)}]
+    }
+    if {$worst == 0.0} {
+        error "eco: no TT slew read at $pin: $text"
+    }
+    return $worst
+}
+
+proc slow_clock_pins {block} {
+    set slow {}
+    foreach pin [flop_clock_pins $block] {
+        if {[get_property [get_pins $pin] slew_max] > $::env(ECO_CLOCK_SLEW_PS)} {
+            set value [tt_clock_slew $pin]
+            if {$value > $::env(ECO_CLOCK_SLEW_PS)} {
+                lappend slow $pin $value
+            }
+        }
+    }
+    return $slow
+}
+
+proc location_of {inst} {
+    global micron
+    set box [$inst getBBox]
+    list [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}]
+}
+
+# A buffer driving only the given pin (an STA pin), placed at the pin's cell;
+# fails if the buffer does not land there (insert_buffer takes microns)
+proc insert_at {block buffer pin name} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set where [location_of [$iterm getInst]]
+    set old_net [$iterm getNet]
+    insert_buffer -buffer_cell $buffer -load_pins $pin -location $where \
+        -buffer_name $name -net_name ${name}_net
+    # insert_buffer may append a number to the names given, so the new
+    # buffer is found as the driver of the pin's new net
+    set net [$iterm getNet]
+    set driver NULL
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+        }
+    }
+    if {$net eq $old_net || $driver eq "NULL" || [[$driver getMaster] getName] ne $buffer} {
+        error "eco: insert_buffer put no $buffer in front of [get_full_name $pin]"
+    }
+    set at [location_of $driver]
+    if {abs([lindex $at 0] - [lindex $where 0]) + abs([lindex $at 1] - [lindex $where 1]) > 5.0} {
+        error "eco: [$driver getName] placed at $at, not at $where"
+    }
+    return [$driver getName]
+}
 
 set setup_ss [slack_ps ss max]
-set hold_ss [slack_ps ss min]
-set hold_ff [slack_ps ff min]
+set hold [tcl::mathfunc::min [slack_ps ss min] [slack_ps tt min] [slack_ps ff min]]
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
-puts "eco: routed slack setup ss $setup_ss, hold ss $hold_ss, hold ff $hold_ff ps; $slew_misses slew and $cap_misses capacitance misses"
+set early [early_port_registers $block]
+set slow [slow_clock_pins $block]
+puts [format "eco %d: setup ss %.1f ps, hold %.1f ps; %d slew and %d capacitance misses; %d early port registers; %d clock pins over %s ps at TT" \
+    $round $setup_ss $hold $slew_misses $cap_misses [expr {[llength $early] / 2}] \
+    [expr {[llength $slow] / 2}] $::env(ECO_CLOCK_SLEW_PS)]
+foreach {pin offset} $early {
+    puts [format "eco %d: port register %s at %+.1f ps from the mean" $round $pin $offset]
+}
+foreach {pin value} $slow {
+    puts [format "eco %d: clock pin %s at %.1f ps at TT" $round $pin $value]
+}
 
-if {$setup_ss < 0 || $hold_ss < 0 || $hold_ff < 0 || $slew_misses > 0 || $cap_misses > 0} {
-    set before [design_state $block]
+if {$setup_ss >= 0 && $hold >= 0 && $slew_misses == 0 && $cap_misses == 0
+    && ![llength $early] && ![llength $slow]} {
+    puts "eco $round: nothing to repair"
+    exit
+}
 
-    # Port nets and port buffers stay as built: the net that stopped R05's
-    # incremental detailed route was an input port net, and the port paths
-    # keep the timing that the budgets were closed on
-    set port_cells 0
-    foreach bterm [$block getBTerms] {
-        set net [$bterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+# Pins of every net and the master and place of every cell, to find what the
+# repair changed
+set before [dict create]
+foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set before net:[$net getName] [lsort $pins]
+}
+foreach inst [$block getInsts] {
+    dict set before inst:[$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+
+# Clock: a buffer of the tree's smallest size in front of each early port
+# register (about 15 ps at SS) until it is within ECO_PORT_SKEW_PS, at most
+# three deep, and one beside each flop whose clock pin is over the slew limit
+set clock_buffer [lindex $::env(CTS_BUFFERS) end]
+set added 0
+for {set pass 1} {$pass <= 3 && [llength $early]} {incr pass} {
+    foreach {pin offset} $early {
+        incr added
+        set name eco${round}_clkdly_$added
+        puts "eco $round: [insert_at $block $clock_buffer [get_pins $pin] $name] delays $pin"
+    }
+    set early [early_port_registers $block]
+}
+foreach {pin offset} $early {
+    puts [format "eco %d: port register %s still %+.1f ps from the mean" $round $pin $offset]
+}
+foreach {pin value} $slow {
+    incr added
+    set name eco${round}_clkslew_$added
+    puts "eco $round: [insert_at $block $clock_buffer [get_pins $pin] $name] drives $pin"
+}
+puts "eco $round: $added clock buffers inserted"
+
+# Port nets and port buffers stay as built: the port paths keep the timing
+# that the budgets were closed on
+set held_nets {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+    }
+    $net setDoNotTouch 1
+    lappend held_nets $net
+    foreach iterm [$net getITerms] {
+        [$iterm getInst] setDoNotTouch 1
+    }
+}
+
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+
+# Hold endpoints that repair_timing left (it can leave a few, RSZ-0064): a
+# buffer in front of the data pin where setup there has room for it
+set delay_buffer BUFx2_ASAP7_75t_R
+set patched 0
+foreach corner $corners {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 200 \
+                      -endpoint_path_count 1 -slack_max 0] {
+        set pin [$path pin]
+        set name [get_full_name $pin]
+        set setup_room [get_property $pin slack_max]
+        if {$setup_room < 40} {
+            puts [format "eco %d: hold at %s left, setup slack %.1f ps" $round $name $setup_room]
             continue
         }
-        $net setDoNotTouch 1
-        foreach iterm [$net getITerms] {
-            [$iterm getInst] setDoNotTouch 1
-            incr port_cells
-        }
+        incr patched
+        set cell eco${round}_holddly_$patched
+        puts "eco $round: [insert_at $block $delay_buffer $pin $cell] delays $name"
     }
-    puts "eco: port nets and $port_cells port cells held"
-
-    global_route -start_incremental
-    # Slew on the extracted wires: R06 had 151 pins over the kit's 320 ps at
-    # SS, loads of nets with over 100 pins that the estimates kept under it
-    repair_design
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
-
-    # Only new and resized cells move
-    set locked {}
-    foreach inst [$block getInsts] {
-        set key inst:[$inst getName]
-        if {[dict exists $before $key] && [lindex [dict get $before $key] 0] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-    foreach bterm [$block getBTerms] {
-        set net [$bterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            $net setDoNotTouch 0
-            foreach iterm [$net getITerms] {
-                [$iterm getInst] setDoNotTouch 0
-            }
-        }
-    }
-
-    # Nets whose pins changed, and nets of cells that moved or changed
-    set touched [dict create]
-    foreach net [$block getNets] {
-        set pins {}
-        foreach iterm [$net getITerms] {
-            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        }
-        set key net:[$net getName]
-        if {![dict exists $before $key] || [dict get $before $key] ne [lsort $pins]} {
-            dict set touched [$net getName] $net
-        }
-    }
-    foreach inst [$block getInsts] {
-        set key inst:[$inst getName]
-        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-        if {![dict exists $before $key] || [dict get $before $key] ne $now} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    dict set touched [$net getName] $net
-                }
-            }
-        }
-    }
-    set destroyed 0
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr destroyed
-        }
-    }
-    puts "eco: [dict size $touched] nets touched, $destroyed wires destroyed"
-
-    global_route -end_incremental
-    write_db $build/eco_repaired.odb
-    puts "eco: repaired database written, eco_reroute.tcl routes it"
-} else {
-    puts "eco: nothing to repair"
-    report_stage_timing eco
-    # The routed database itself, since extraction dropped the router's
-    # patches from the one in memory
-    file copy -force $build/route.odb $build/eco.odb
 }
+puts "eco $round: $patched delay buffers on hold endpoints that repair_timing left"
+
+# Only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+    set key inst:[$inst getName]
+    if {[dict exists $before $key] && [lindex [dict get $before $key] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach net $held_nets {
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+        [$iterm getInst] setDoNotTouch 0
+    }
+}
+
+# Nets whose pins changed, and nets of cells that moved or changed
+set touched [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    set key net:[$net getName]
+    if {![dict exists $before $key] || [dict get $before $key] ne [lsort $pins]} {
+        dict set touched [$net getName] $net
+    }
+}
+foreach inst [$block getInsts] {
+    set key inst:[$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before $key] || [dict get $before $key] ne $now} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+
+# Every signal wire is destroyed and the detailed router routes the block
+# again on the guides: those of untouched nets are the ones the routed
+# database was built on, and the touched nets have the new ones that the
+# incremental global route just wrote. Clock and signal nets alike; power and
+# ground are special nets and stay.
+#
+# Rerouting only the touched nets was tried first (R07) and stopped twice on
+# DRT-1231, a pin without an access point, on nets the round had not touched
+# (a flop's scan enable in the first iteration, a flop's data pin in the
+# third); the router restarts from its first iteration after each, and each
+# iteration took 10 to 17 minutes, so it was no faster than a full route.
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco $round: [dict size $touched] nets touched; $destroyed signal wires destroyed"
+
+set drc_report $reports/eco${round}_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+set violations 0
+if {[file exists $drc_report]} {
+    set violations [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
+}
+if {$violations > 0} {
+    error "eco $round: detailed routing ended with $violations violations, see $drc_report"
+}
+check_antennas -report_file $reports/eco${round}_antennas.rpt
+write_db $::env(ECO_DB_OUT)
+puts "eco $round: repaired and routed database written to $::env(ECO_DB_OUT)"

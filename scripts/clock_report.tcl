@@ -11,7 +11,8 @@
 #
 # The clock arrives at four kinds of sink: flops, clock gates, the SRAM clock
 # pins and, among the flops, the port registers (the first and last flops of
-# every port path other than scan). For each kind the report gives the late
+# every port path, scan chain ends and the reset synchronizer's first stage
+# included, as flow/clock_sinks.tcl finds them). For each kind the report gives the late
 # and early arrival (insertion delay) as minimum, mean and maximum, and the
 # skew as the spread of late arrivals. Port registers are also given against
 # the mean late arrival of all flops, from which the port budgets count.
@@ -33,6 +34,7 @@ foreach file [concat $::env(CLOCK_DB) $spef] {
 }
 
 source flow/common.tcl
+source flow/clock_sinks.tcl
 
 set corner $::env(CLOCK_CORNER)
 set ::clock_tree_built 1
@@ -50,17 +52,6 @@ if {$spef ne ""} {
 # ---------------------------------------------------------------------------
 # Sinks
 # ---------------------------------------------------------------------------
-
-proc sequential_pin {inst} {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-        return clk
-    }
-    if {[regexp {^(DFF|SDF|ASYNC_DFF|DHLx|DLLx)} [$master getName]]} {
-        return CLK
-    }
-    return ""
-}
 
 set block [ord::get_db_block]
 set clock_pins {flops {} gates {} srams {}}
@@ -99,53 +90,6 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
 }
 if {$unbuffered} {
     error "clock report: $unbuffered registers hang on the clk port's net, so no tree is built"
-}
-
-# Port registers: the first sequential cells behind each data input and the
-# last ones ahead of each data output, found through the gates between
-proc port_registers {block} {
-    set found [dict create]
-    set seen [dict create]
-    set nets {}
-    foreach bterm [$block getBTerms] {
-        if {[regexp {^(clk|rst_n|scan_)} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
-            continue
-        }
-        if {[$bterm getIoType] eq "INPUT"} {
-            lappend nets forward [$bterm getNet]
-        } else {
-            lappend nets backward [$bterm getNet]
-        }
-    }
-    while {[llength $nets]} {
-        set next {}
-        foreach {direction net} $nets {
-            foreach iterm [$net getITerms] {
-                set wanted [expr {$direction eq "forward" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
-                if {!$wanted} {
-                    continue
-                }
-                set inst [$iterm getInst]
-                set pin [sequential_pin $inst]
-                if {$pin ne ""} {
-                    dict set found [$inst getName]/$pin 1
-                    continue
-                }
-                if {[dict exists $seen $direction:[$inst getName]]} {
-                    continue
-                }
-                dict set seen $direction:[$inst getName] 1
-                foreach other [$inst getITerms] {
-                    set onward [expr {$direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]}]
-                    if {$onward && [$other getNet] ne "NULL" && ![[$other getNet] isSpecial]} {
-                        lappend next $direction [$other getNet]
-                    }
-                }
-            }
-        }
-        set nets $next
-    }
-    return [dict keys $found]
 }
 
 dict set clock_pins ports [port_registers $block]
