@@ -107,9 +107,10 @@ export ROUTE_ITERATIONS = 64
 # at the worst corner in ps, and slew and capacitance in percent of the
 # cells' limits.
 export ECO_ROUNDS          = 3
-export ECO_SETUP_MARGIN_PS = 12
+export ECO_SETUP_MARGIN_PS = 20
 export ECO_HOLD_MARGIN_PS  = 12
-export ECO_SLEW_MARGIN     = 10
+export ECO_SLEW_MARGIN     = 20
+export ECO_MAX_FANOUT      = 40
 # Port registers clocked earlier than this before the mean flop arrival at
 # SS get a clock buffer (sign-off's limit is 5% of the period, 44.4 ps; the
 # project's target is 30 ps)

@@ -85,13 +85,13 @@ proc mean_flop_arrival {block} {
     expr {$sum / [llength $pins]}
 }
 
-proc early_port_registers {block} {
+proc early_port_registers {block limit} {
     set mean [mean_flop_arrival $block]
     set early {}
     foreach pin [port_registers $block] {
         if {[string match */CLK $pin]} {
             set offset [expr {[late_arrival $pin] - $mean}]
-            if {$offset < -$::env(ECO_PORT_SKEW_PS)} {
+            if {$offset < -$limit} {
                 lappend early $pin $offset
             }
         }
@@ -114,12 +114,12 @@ proc tt_clock_slew {pin} {
     return $worst
 }
 
-proc slow_clock_pins {block} {
+proc slow_clock_pins {block limit} {
     set slow {}
     foreach pin [flop_clock_pins $block] {
-        if {[get_property [get_pins $pin] slew_max] > $::env(ECO_CLOCK_SLEW_PS)} {
+        if {[get_property [get_pins $pin] slew_max] > $limit} {
             set value [tt_clock_slew $pin]
-            if {$value > $::env(ECO_CLOCK_SLEW_PS)} {
+            if {$value > $limit} {
                 lappend slow $pin $value
             }
         }
@@ -160,14 +160,21 @@ proc insert_at {block buffer pin name} {
     return [$driver getName]
 }
 
+# A round repairs when something misses the limits: slack below zero, the
+# cells' slew and capacitance limits, port registers more than the project's
+# 30 ps before the mean, clock pins over sign-off's 60 ps at TT. It then
+# repairs with the margins of flow/config.mk.
 set setup_ss [slack_ps ss max]
 set hold [tcl::mathfunc::min [slack_ps ss min] [slack_ps tt min] [slack_ps ff min]]
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
-set early [early_port_registers $block]
-set slow [slow_clock_pins $block]
-puts [format "eco %d: setup ss %.1f ps, hold %.1f ps; %d slew and %d capacitance misses; %d early port registers; %d clock pins over %s ps at TT" \
-    $round $setup_ss $hold $slew_misses $cap_misses [expr {[llength $early] / 2}] \
+set early_misses [llength [early_port_registers $block 30.0]]
+set slow_misses [llength [slow_clock_pins $block 60.0]]
+set early [early_port_registers $block $::env(ECO_PORT_SKEW_PS)]
+set slow [slow_clock_pins $block $::env(ECO_CLOCK_SLEW_PS)]
+puts [format "eco %d: setup ss %.1f ps, hold %.1f ps; %d slew and %d capacitance misses; %d port registers over 30 ps early, %d over %s ps; %d clock pins over 60 ps at TT, %d over %s ps" \
+    $round $setup_ss $hold $slew_misses $cap_misses [expr {$early_misses / 2}] \
+    [expr {[llength $early] / 2}] $::env(ECO_PORT_SKEW_PS) [expr {$slow_misses / 2}] \
     [expr {[llength $slow] / 2}] $::env(ECO_CLOCK_SLEW_PS)]
 foreach {pin offset} $early {
     puts [format "eco %d: port register %s at %+.1f ps from the mean" $round $pin $offset]
@@ -177,7 +184,7 @@ foreach {pin value} $slow {
 }
 
 if {$setup_ss >= 0 && $hold >= 0 && $slew_misses == 0 && $cap_misses == 0
-    && ![llength $early] && ![llength $slow]} {
+    && !$early_misses && !$slow_misses} {
     puts "eco $round: nothing to repair"
     exit
 }
@@ -213,7 +220,7 @@ for {set pass 1} {$pass <= 3 && [llength $early]} {incr pass} {
         set name eco${round}_clkdly_$added
         puts "eco $round: [insert_at $block $clock_buffer [get_pins $pin] $name] delays $pin"
     }
-    set early [early_port_registers $block]
+    set early [early_port_registers $block $::env(ECO_PORT_SKEW_PS)]
 }
 foreach {pin offset} $early {
     puts [format "eco %d: port register %s still %+.1f ps from the mean" $round $pin $offset]
@@ -240,6 +247,18 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Nets of more than ECO_MAX_FANOUT loads are split too: after R07's first
+# round the worst setup path ran through a BUFx10 (place9955) whose load, an
+# AO32x1, took 178 ps, and the detailed router warned of six nets of over 100
+# pins
+set wide 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > $::env(ECO_MAX_FANOUT) + 1} {
+        incr wide
+    }
+}
+puts "eco $round: $wide signal nets with more than $::env(ECO_MAX_FANOUT) loads"
+set_max_fanout $::env(ECO_MAX_FANOUT) [current_design]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
