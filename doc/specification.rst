@@ -718,8 +718,9 @@ SLVT share
 worst setup slack of the leaf loop            timing summary of each flow stage, listed
                                               in each run's table
 clock skew and insertion delay, port          ``scripts/clock_report.tcl`` at SS, TT and FF
-registers against the mean arrival            on the final database (``make clock-report``,
-                                              part of ``make signoff``)
+registers (scan chain ends and the reset      on the final database (``make clock-report``,
+synchronizer included) against the mean       part of ``make signoff``)
+arrival
 scan shift through all chains                 ``scripts/scan_shift_sim.py`` on the final
                                               netlist (``make signoff``)
 no control output unknown after reset         ``scripts/four_state_sim.py`` in Icarus

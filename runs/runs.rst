@@ -36,9 +36,13 @@ R06    277fbbb    global route  5.2       0.0        9.7       0         -      
 R06    277fbbb    detail (RCX)  -4.5      -5.2       -3.6      -         0       17,257    73.4        88,798
 R06    3d43ab3    ECO (RCX)     -23.6     -64.9      -5.1      0         0       17,275    65.3        89,034
 R06    3d43ab3    sign-off      -23.6     -64.9      -6.7      -         open    17,275    -           89,034
+R07    a751e27    ECO round 1   -16.4     -31.5      0.9       -         0       17,303    70.9        89,408
+R07    a751e27    sign-off      -16.4     -31.5      0.9       -         0       17,303    -           89,408
 =====  =========  ============  ========  =========  =======  ========  ======  ========  ==========  =========
 
-R06's rows after detailed routing come from extracted parasitics with the
+R07's rows are the first ECO round of R06's routed database and the full
+sign-off run on its final database, which passed routing, drc and lvs (its
+DRC column is sign-off's count). R06's rows after detailed routing come from extracted parasitics with the
 SDC read on them (its own hold figure at the routed stage read +0.9 ps before
 that). Its sign-off row is the full ``signoff`` run; its DRC column reads
 "open", with the counts in the record (routing and layout rule misses from
@@ -65,3 +69,7 @@ Each record gives the tool's own lines, the diagnosis and the fix.
 * ``r06_eco_and_signoff.rst``: the global-route setup aim, the routed ECO
   (incremental detailed route abandoned, full reroute), the first full
   sign-off run on a GDS, and the router patches that the ECO stage dropped.
+* ``r07_eco_rounds.rst``: the ECO in rounds with extraction in its own
+  session, clock buffers for early port registers and slow clock pins, the
+  incremental route given up on DRT-1231, and the second full sign-off run
+  (routing, drc, lvs and clocks pass).

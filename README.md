@@ -5,40 +5,38 @@ snapshots of 16 digital subcarriers and a record per cycle from carrier and timi
 them for up to 16 leaves, and returns a frequency and clock-offset correction per leaf window and telemetry reports.
 It is delivered as one ASAP7 hard macro, `weiser_cte`, at 1.125 GHz (888 ps), with six SRAM macros.
 
-![Routed layout of run R06, cells coloured by unit](runs/layout.png)
+![Routed layout of run R07, cells coloured by unit](runs/layout.png)
 
-Routed layout of run R06, final database (cells coloured by unit where their names keep it: leaf integrator orange,
+Routed layout of run R07, final database (cells coloured by unit where their names keep it: leaf integrator orange,
 filter green, command pink, tap moments light blue, normalizer blue, ingest and snapshot buffer yellow, gates flattened
 by synthesis grey; SRAMs dark with their pin edge in red).
 
 ## Status
 
-The block is **not signed off**. Run R06 (runs/r06_eco_and_signoff.rst) took the frozen RTL from an empty build folder
-through synthesis, placement, scan, clock tree, global and detailed routing, the routed ECO, fill, extraction and the
-GDS, and the full `signoff run` (both modes, SS, TT and FF; the block is one level, so this is also its flat timing)
-ended `SIGNOFF FAIL` with these items open, each in `signoff/pending` with its figure and cause:
+The block is **not signed off**. Run R07 (runs/r07_eco_rounds.rst) took R06's routed database through the reworked
+ECO stage (one round: extraction in its own session, clock buffers for early port registers and slow clock pins,
+setup, slew and hold repair, every signal net routed again on the kept guides), fill, extraction and the GDS, and the
+full `signoff run` (both modes, SS, TT and FF; the block is one level, so this is also its flat timing) ended
+`SIGNOFF FAIL` with two items open, each in `signoff/pending` with its figure and cause:
 
-- **slack**: setup -23.6 ps at SS on 7 of 31,245 endpoints (TNS -64.9 ps) and hold -6.7 ps at FF on one input port
-  path. The routed database before the ECO read -4.5 ps; the ECO's full reroute after its repair lost 29.8 ps.
-- **routing, drc, lvs**: the ECO stage wrote its database after extraction, which dropped the router's patches:
-  22,211 M2 minimum-area misses, 20,835 V1 enclosure markers, 13 M2 shapes missing from the GDS. The routed database
-  before the ECO passed the routing check. The fix (database written before extraction) is committed and not rerun.
-- **clocks**: 3 of 696 port registers 49.0 ps from the mean at SS (at most 44.4), among them scan chain ends, and
-  one clock pin at 83.5 ps of slew at TT (at most 60).
-- **electrical**: 44 pins over the 320 ps slew limit at SS.
+- **slack**: setup -16.4 ps at SS on 3 of 31,245 endpoints (TNS -31.5 ps), the integrator's scale-error path behind a
+  wide select net. The repair reached +13.3 ps on its own estimate, which times every net it changed with no wire
+  (EST-0027); R06 lost 29.8 ps the same way. Hold is met (+0.9 ps at FF).
+- **electrical**: 34 pins over the 320 ps slew limit at SS (40 at TT, 69 at FF), worst 333 ps.
 
 Passed in the same run: lock, design, bench, coverage, mutants (29 of 30, 19 of 20 in control logic; the survivors
 are listed in doc/specification.rst), gatesim on the synthesized and the final netlist, size, structure, crossings,
-equiv, rtl, placement, macros, grid, antenna, power (56.1 mW), IR drop, corners, parasitics, sdc, constrained,
-exceptions, goals and record. The own checks pass on the final database: the floorplan and scan check (M7 reservation
-clear in the routed layout, eight chains of 1,918 to 1,919 flops, SLVT 4.5%), the scan shift through every chain of
-the final netlist, and the four-state reset simulation.
+equiv, rtl, placement, macros, grid, power (56.1 mW), IR drop (1.23%), corners, parasitics, sdc, constrained,
+exceptions, goals, record, and now routing, drc and lvs (0 router violations, 0 judged DRC markers, no open or short)
+and clocks (port skew 31.0 ps against 44.4, clock slew 54.4 ps at TT against 60). The own checks pass on the final
+database: floorplan and scan check (M7 reservation clear in the routed layout, eight chains of 1,918 to 1,919 flops,
+SLVT 4.4%), scan shift through every chain of the final netlist, four-state reset simulation; the clock report puts
+the port registers at -22.9 to +31.4 ps from the mean at SS, 1.4 ps over the project's 30 ps target.
 
-R06's stages ran through make (`make route`, then `make finish`), and the parts of `make signoff` were run one by one
-with the same commands: `signoff run ... --record`, the clock report at three corners, the scan shift simulation,
-the four-state simulation and the floorplan check. The ECO stage has changed since (commit 8ba6f00, database written
-before extraction), so a clean `make signoff` now rebuilds a different final database than R06's; it has not been
-run yet.
+R07 is not a clean `make signoff`: its first ECO round ran through `make eco` (commit a751e27), and that make run was
+stopped during its second round; the finish stage, the sign-off run and the own checks then ran by hand with the
+commands make gives them on the first round's database. A clean `make signoff` rebuilds through the current ECO stage
+(commit 0aef260, which splits nets of more than 40 loads and repairs to 20 ps) and has not been run.
 
 The RTL is frozen at commit a8a9d6a with the die outline 211.248 x 132.030 um (27,891 um², core 209.088 x 129.870 um),
 which 54% starting utilization at 1.6:1 gave. RTL changes since freeze, each with its reason: the report queue's
@@ -46,29 +44,29 @@ which 54% starting utilization at 1.6:1 gave. RTL changes since freeze, each wit
 (R03 placement timing).
 
 The table lists the specification's targets against the figures measured. Each figure names its run (runs/) and
-commit; R06 ran commit 277fbbb to detailed routing and 3d43ab3 for the ECO and finish stages.
+commit; R07 ran the ECO's first round at a751e27 on R06's routed database (277fbbb).
 
 | target (specification) | measured | run, commit |
 | --- | --- | --- |
-| clock 1.125 GHz (888 ps) at SS 0.63 V 100 C, 5% OCV | WNS -23.6 ps, TNS -64.9 ps, 7 endpoints (sign-off, final); -4.5 ps on the routed database before the ECO | R06, 3d43ab3 and 277fbbb |
-| hold at SS and FF | -6.7 ps at FF on one input port path; met at SS (sign-off, final) | R06, 3d43ab3 |
-| uncertainty 25 ps setup, 8 ps hold | in the SDC of both modes; sign-off sdc passes | R06, 3d43ab3 |
-| modes func and scan shift at 100 MHz | both modes signed off in one run; shift shows the same misses as func | R06, 3d43ab3 |
-| port budgets: snap 400, rec 445, cmd 320, rpt 355, corr 440 ps | from the mean clock arrival, both directions; sign-off sdc and constrained pass | R06, 3d43ab3 |
-| port registers within 30 ps of the mean arrival | +0.3 to +39.6 ps at SS (own clock report); sign-off: 3 of 696 over its 44.4 ps | R06, 3d43ab3 |
-| clock-pin slew within the kit's limit (60 ps at TT) | 1 of 15,352 pins at 83.5 ps | R06, 3d43ab3 |
-| SLVT at most 25% of cells | 4.5% of 85,225 cells | R06, 3d43ab3 |
+| clock 1.125 GHz (888 ps) at SS 0.63 V 100 C, 5% OCV | WNS -16.4 ps, TNS -31.5 ps, 3 endpoints (sign-off, final); -4.5 ps on the routed database before the ECO | R07, a751e27 |
+| hold at SS and FF | met: +0.9 ps at FF, +19.8 ps at SS (sign-off, final) | R07, a751e27 |
+| uncertainty 25 ps setup, 8 ps hold | in the SDC of both modes; sign-off sdc passes | R07, a751e27 |
+| modes func and scan shift at 100 MHz | both modes signed off in one run; shift meets setup (+375 ps) and hold | R07, a751e27 |
+| port budgets: snap 400, rec 445, cmd 320, rpt 355, corr 440 ps | from the mean clock arrival, both directions; sign-off sdc and constrained pass | R07, a751e27 |
+| port registers within 30 ps of the mean arrival | -22.9 to +31.4 ps at SS (own clock report, scan chain ends included); sign-off port skew 31.0 ps, passes its 44.4 ps | R07, a751e27 |
+| clock-pin slew within the kit's limit (60 ps at TT) | 54.4 ps worst of 15,352 pins (sign-off clocks passes) | R07, a751e27 |
+| SLVT at most 25% of cells | 4.4% of 85,599 cells | R07, a751e27 |
 | outline 1.6:1 at 54% starting utilization | 1.600 and 53.9%, frozen at 211.248 x 132.030 um | R03, a8a9d6a |
-| pins: snap, rec west; cmd, rpt, corr east; clk, scan south | floorplan check passes on the final database | R06, 3d43ab3 |
-| layers M1 to M7, one M7 track in three reserved, power on M8 and M9 | 1,101 of 1,101 reserved tracks clear of wires, vias and pins in the routed layout | R06, 3d43ab3 |
-| static IR drop 3% per rail | 1.23% (8.6 mV), static, supplies at the M9 pins (sign-off ir) | R06, 3d43ab3 |
-| latency at most 10 cycles | 8 cycles (`bench_correction_latency`) | R06 sign-off, 3d43ab3 |
-| one record per cycle | 1.000 (`bench_record_rate`) | R06 sign-off, 3d43ab3 |
-| snapshots: all 16 in 512 cycles at two lanes | 511.9 cycles a set (`bench_snapshot_cycles`) | R06 sign-off, 3d43ab3 |
-| full scan, eight chains | 15,349 scan flops in chains of 1,918 and 1,919; shift simulation passes on the final netlist | R06, 3d43ab3 |
-| leaf loop worst setup slack, on its own | +65.3 ps after the ECO (extracted) | R06, 3d43ab3 |
-| about 50,000 placed cells (estimate) | 74,091 synthesized, 89,034 instances after the ECO (hold buffers included) | R06, 3d43ab3 |
-| DRC and LVS clean | open: patches dropped by the ECO stage (above) | R06, 3d43ab3 |
+| pins: snap, rec west; cmd, rpt, corr east; clk, scan south | floorplan check passes on the final database | R07, a751e27 |
+| layers M1 to M7, one M7 track in three reserved, power on M8 and M9 | 1,101 of 1,101 reserved tracks clear of wires, vias and pins in the routed layout | R07, a751e27 |
+| static IR drop 3% per rail | 1.23% (8.6 mV), static, supplies at the M9 pins (sign-off ir) | R07, a751e27 |
+| latency at most 10 cycles | 8 cycles (`bench_correction_latency`) | R07 sign-off, a751e27 |
+| one record per cycle | 1.000 (`bench_record_rate`) | R07 sign-off, a751e27 |
+| snapshots: all 16 in 512 cycles at two lanes | 511.9 cycles a set (`bench_snapshot_cycles`) | R07 sign-off, a751e27 |
+| full scan, eight chains | 15,349 scan flops in chains of 1,918 and 1,919; shift simulation passes on the final netlist | R07, a751e27 |
+| leaf loop worst setup slack, on its own | +70.9 ps after the ECO (extracted) | R07, a751e27 |
+| about 50,000 placed cells (estimate) | 74,091 synthesized, 89,408 instances after the ECO (hold buffers included) | R07, a751e27 |
+| DRC and LVS clean | sign-off routing, drc and lvs pass (drc on 62 of 308 windows, as the command draws them) | R07, a751e27 |
 
 The cell count is about 1.8 times the estimate. The per-leaf sums, the 16-entry leaf queue and the configuration
 registers are flops, as planned, and their read multiplexers and the kit's QN-only scan flops (an inverter for each
@@ -84,8 +82,8 @@ with pytest and docutils, and the `signoff` command, which is the project's sign
 | command | what it does |
 | --- | --- |
 | `make test` | the test command of CI: model tests, `signoff --only lock,design,bench,coverage,mutants`, the four-state simulation, the flow through placement, the floorplan check and `signoff --early` on the placed database |
-| `make finish` | RTL to GDS and the hand-off views in `build/flow` (synth, floorplan, pdn, place, cts, grt, route, eco, finish); the eco stage repairs the extracted routed database and routes it again when it misses |
-| `make signoff` | `make finish`, the full `signoff run`, and the own checks (clock report of insertion delay and skew at ss, tt and ff, scan shift through every chain, four-state simulation, floorplan check on the final database); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. A clean build takes about four hours on 8 threads (two full detailed routes of about 85 minutes and 33 GB when the ECO repairs); start it in the background |
+| `make finish` | RTL to GDS and the hand-off views in `build/flow` (synth, floorplan, pdn, place, cts, grt, route, eco, finish); the eco stage runs rounds of extraction and repair on the routed database, each routing every signal net again on the kept guides, until a round finds nothing to repair (at most three) |
+| `make signoff` | `make finish`, the full `signoff run`, and the own checks (clock report of insertion delay and skew at ss, tt and ff, scan shift through every chain, four-state simulation, floorplan check on the final database); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. A clean build takes about three hours on 8 threads and one more for each ECO round that repairs (a full detailed route of about 80 minutes and 35 GB); start it in the background |
 | `make picture` | the layout picture of the placed database |
 | `python3 tests/gen_cases.py` | regenerates the bench vectors in `tests/cases/` from the reference model |
 
