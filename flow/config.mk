@@ -105,12 +105,16 @@ export ROUTE_ITERATIONS = 64
 # repairing round routes the block again in detail, on the old guides for
 # untouched nets, so the margins cover the change in wiring: setup and hold
 # at the worst corner in ps, and slew and capacitance in percent of the
-# cells' limits.
-export ECO_ROUNDS          = 3
-export ECO_SETUP_MARGIN_PS = 20
+# cells' limits. One round: the repair times every net it changes with no
+# wire (EST-0027), so a further round on a rerouted database repairs on the
+# same flawed estimate. R07's first round went from +13.3 ps repaired to
+# -16.4 ps routed; its second round, with nets over 40 loads split and a
+# 20 ps setup margin, ended at -86.6 ps.
+export ECO_ROUNDS          = 1
+export ECO_SETUP_MARGIN_PS = 12
 export ECO_HOLD_MARGIN_PS  = 12
-export ECO_SLEW_MARGIN     = 20
-export ECO_MAX_FANOUT      = 40
+export ECO_SLEW_MARGIN     = 10
+export ECO_MAX_FANOUT      = 0
 # Port registers clocked earlier than this before the mean flop arrival at
 # SS get a clock buffer (sign-off's limit is 5% of the period, 44.4 ps; the
 # project's target is 30 ps)

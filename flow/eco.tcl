@@ -247,18 +247,22 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Nets of more than ECO_MAX_FANOUT loads are split too: after R07's first
-# round the worst setup path ran through a BUFx10 (place9955) whose load, an
-# AO32x1, took 178 ps, and the detailed router warned of six nets of over 100
-# pins
-set wide 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > $::env(ECO_MAX_FANOUT) + 1} {
-        incr wide
+# With ECO_MAX_FANOUT above zero, nets of more loads are split too. It is 0
+# (off): R07's second round split 262 nets after its first round had left the
+# worst setup path behind the BUFx10 place9955 (an AO32x1 load at 178 ps);
+# the changed nets were timed with no wire (EST-0027), and after the reroute
+# setup read -86.6 ps (TNS -16,583 ps) and 258 slew misses, with BUFx2 fan-out
+# buffers at 85 to 88 ps on the worst path
+if {$::env(ECO_MAX_FANOUT) > 0} {
+    set wide 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > $::env(ECO_MAX_FANOUT) + 1} {
+            incr wide
+        }
     }
+    puts "eco $round: $wide signal nets with more than $::env(ECO_MAX_FANOUT) loads"
+    set_max_fanout $::env(ECO_MAX_FANOUT) [current_design]
 }
-puts "eco $round: $wide signal nets with more than $::env(ECO_MAX_FANOUT) loads"
-set_max_fanout $::env(ECO_MAX_FANOUT) [current_design]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
