@@ -100,7 +100,9 @@ to ``eco.odb``), so the build folder's stage hashes do not cover R07's final
 database, and a clean ``make signoff`` will rebuild a different one.
 
 A second round at commit 0aef260 then ran by hand on the first round's
-database (section 7).
+database (section 7). It made the design worse, and commit db6ec46 sets the
+stage to one round with the first round's margins, so that a clean run
+repeats the first round's actions; that has not been run.
 
 5. Full sign-off run
 ====================
@@ -157,9 +159,46 @@ Run by hand with the commands of ``make signoff``:
 7. Second round
 ===============
 
-SECOND_ROUND_PLACEHOLDER
+Commit 0aef260 aimed at the first round's worst path: nets of more than 40
+loads split (``set_max_fanout`` before ``repair_design``), setup and slew
+margins of 20, and a round started only on a real miss. Run by hand on the
+first round's database and its extraction::
+
+    eco 2: 262 signal nets with more than 40 loads
+    [INFO RSZ-0038] Inserted 375 buffers in 268 nets.
+    repair_timing -setup: WNS -158.022 -> +20.140 (849 endpoints;
+                          77 upsized, 126 Vt swaps)
+    [INFO RSZ-0032] Inserted 39 hold buffers.
+    eco 2: 772 nets touched; 84791 signal wires destroyed
+
+The split first took setup to -158 ps on the estimate, and the repair then
+read +20.1 ps. The detailed route converged (26,627 violations after the 0th
+iteration, 0 at the end, 74 minutes, 34.8 GB peak). Extracted, the result
+was far worse than the first round's::
+
+    eco 3: setup ss -86.6 ps, hold 10.8 ps; 258 slew and 0 capacitance
+           misses; 0 port registers over 30 ps early; 0 clock pins over
+           60 ps at TT
+    tns_ss_ps  -16583.0
+
+The worst path (``u_leaf_integrator.port_index[0]`` to
+``operand_gain_freq[10]``) runs through two of the new BUFx2 fan-out buffers
+at 88.1 and 85.6 ps. Timed with no wire, they had looked cheap. This
+database was not finished or signed off; the first round's stands.
 
 8. What remains
 ===============
 
-WHAT_REMAINS_PLACEHOLDER
+* Setup at SS (-16.4 ps, 3 endpoints) and slew (34 pins at SS): the repair
+  on the routed database needs an estimate with wire for the nets it
+  changes. Both R06 and R07 lost about 30 ps from the repaired estimate to
+  the extracted reroute, and the fan-out split showed the same error at
+  scale. Not yet tried: the resizer's global-routing estimate for changed
+  nets while the extracted parasitics stay on the rest, or a repair margin
+  that covers the loss; and, at placement, the wide select net behind
+  ``place9955`` on the integrator's scale-error path.
+* Port registers: the latest, input registers of ``u_ingest``, sit 31.4 ps
+  after the mean at SS, 1.4 ps over the project's 30 ps target (sign-off's
+  44.4 ps limit passes). A buffer only delays, so this needs the tree stage.
+* ``make signoff`` from a clean checkout has not been run with the ECO
+  stage of commit db6ec46.

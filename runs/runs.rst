@@ -38,11 +38,13 @@ R06    3d43ab3    ECO (RCX)     -23.6     -64.9      -5.1      0         0      
 R06    3d43ab3    sign-off      -23.6     -64.9      -6.7      -         open    17,275    -           89,034
 R07    a751e27    ECO round 1   -16.4     -31.5      0.9       -         0       17,303    70.9        89,408
 R07    a751e27    sign-off      -16.4     -31.5      0.9       -         0       17,303    -           89,408
+R07    0aef260    ECO round 2   -86.6     -16,583.0  10.8      -         0       17,335    74.2        89,822
 =====  =========  ============  ========  =========  =======  ========  ======  ========  ==========  =========
 
-R07's rows are the first ECO round of R06's routed database and the full
+R07's rows are the first ECO round of R06's routed database, the full
 sign-off run on its final database, which passed routing, drc and lvs (its
-DRC column is sign-off's count). R06's rows after detailed routing come from extracted parasitics with the
+DRC column is sign-off's count), and a second round by hand on the first
+round's database, which was not finished (its DRC column is the router's). R06's rows after detailed routing come from extracted parasitics with the
 SDC read on them (its own hold figure at the routed stage read +0.9 ps before
 that). Its sign-off row is the full ``signoff`` run; its DRC column reads
 "open", with the counts in the record (routing and layout rule misses from

@@ -35,8 +35,9 @@ the port registers at -22.9 to +31.4 ps from the mean at SS, 1.4 ps over the pro
 
 R07 is not a clean `make signoff`: its first ECO round ran through `make eco` (commit a751e27), and that make run was
 stopped during its second round; the finish stage, the sign-off run and the own checks then ran by hand with the
-commands make gives them on the first round's database. A clean `make signoff` rebuilds through the current ECO stage
-(commit 0aef260, which splits nets of more than 40 loads and repairs to 20 ps) and has not been run.
+commands make gives them on the first round's database. A second round by hand (commit 0aef260: nets over 40 loads
+split, 20 ps setup margin) made setup far worse (-86.6 ps), so the ECO stage now runs one round with the first
+round's margins (commit db6ec46); a clean `make signoff` with it has not been run.
 
 The RTL is frozen at commit a8a9d6a with the die outline 211.248 x 132.030 um (27,891 um², core 209.088 x 129.870 um),
 which 54% starting utilization at 1.6:1 gave. RTL changes since freeze, each with its reason: the report queue's
@@ -82,7 +83,7 @@ with pytest and docutils, and the `signoff` command, which is the project's sign
 | command | what it does |
 | --- | --- |
 | `make test` | the test command of CI: model tests, `signoff --only lock,design,bench,coverage,mutants`, the four-state simulation, the flow through placement, the floorplan check and `signoff --early` on the placed database |
-| `make finish` | RTL to GDS and the hand-off views in `build/flow` (synth, floorplan, pdn, place, cts, grt, route, eco, finish); the eco stage runs rounds of extraction and repair on the routed database, each routing every signal net again on the kept guides, until a round finds nothing to repair (at most three) |
+| `make finish` | RTL to GDS and the hand-off views in `build/flow` (synth, floorplan, pdn, place, cts, grt, route, eco, finish); the eco stage runs rounds of extraction and repair on the routed database, each routing every signal net again on the kept guides, until a round finds nothing to repair or `ECO_ROUNDS` (one) have run |
 | `make signoff` | `make finish`, the full `signoff run`, and the own checks (clock report of insertion delay and skew at ss, tt and ff, scan shift through every chain, four-state simulation, floorplan check on the final database); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. A clean build takes about three hours on 8 threads and one more for each ECO round that repairs (a full detailed route of about 80 minutes and 35 GB); start it in the background |
 | `make picture` | the layout picture of the placed database |
 | `python3 tests/gen_cases.py` | regenerates the bench vectors in `tests/cases/` from the reference model |
