@@ -105,19 +105,25 @@ export ROUTE_ITERATIONS = 64
 # repairing round routes the block again in detail, on the old guides for
 # untouched nets, so the margins cover the change in wiring: setup and hold
 # at the worst corner in ps, and slew and capacitance in percent of the
-# cells' limits. One round: the repair times every net it changes with no
-# wire (EST-0027), so a further round on a rerouted database repairs on the
-# same flawed estimate. R07's first round went from +13.3 ps repaired to
-# -16.4 ps routed; its second round, with nets over 40 loads split and a
-# 20 ps setup margin, ended at -86.6 ps.
+# cells' limits. A net that the repair changes is timed on a placement
+# estimate, which on R06's routed database read setup 19.8 ps better than
+# the extraction; the setup margin covers that. The slew margin of 35%
+# makes repair_design buffer the wide select nets of the scale multipliers
+# (one BUFx10 drove 90 loads at 296 ps of slew, against the 320 ps limit,
+# and R07's worst path ran through it); on R06's routed database it buffered
+# 95 nets and took setup from -4.5 to +2.6 ps before repair_timing. R07's
+# rounds, with no estimate for changed nets (EST-0027), went from +13.3 ps
+# repaired to -16.4 ps routed, and a second round with nets over 40 loads
+# split ended at -86.6 ps.
 export ECO_ROUNDS          = 1
-export ECO_SETUP_MARGIN_PS = 12
+export ECO_SETUP_MARGIN_PS = 30
 export ECO_HOLD_MARGIN_PS  = 12
-export ECO_SLEW_MARGIN     = 10
+export ECO_SLEW_MARGIN     = 35
 export ECO_MAX_FANOUT      = 0
 # Port registers clocked earlier than this before the mean flop arrival at
-# SS get a clock buffer (sign-off's limit is 5% of the period, 44.4 ps; the
-# project's target is 30 ps)
+# SS get a clock buffer, and those clocked later than this after it have the
+# tree buffers above them changed to SLVT (sign-off's limit is 5% of the
+# period, 44.4 ps; the project's target is 30 ps)
 export ECO_PORT_SKEW_PS    = 25
 # Flop clock pins over this slew at TT get a clock buffer beside them
 # (sign-off's limit is 60 ps at TT)

@@ -7,18 +7,23 @@
 # ECO_SPEF    its parasitics (flow/eco_extract.tcl, a session of its own)
 # ECO_DB_OUT  repaired and routed database, written only when something was
 #             repaired; the Makefile runs rounds until one finds nothing
+# ECO_REPAIR_ONLY  optional; 1 stops the round after the repair, with the
+#             estimated timing in reports/eco<round>_repaired_*, and fails,
+#             so that a repair can be judged before the 80-minute route
 #
 # The database is timed at SS, TT and FF on its extracted parasitics. A round
 # repairs when any of these miss:
 #   - setup at SS, hold at any corner;
 #   - slew or capacitance limits of the cells;
-#   - port registers clocked earlier than ECO_PORT_SKEW_PS before the mean
-#     flop arrival at SS (sign-off's port skew check counts the scan chain
-#     ends, which the chain order puts on early-clocked flops);
+#   - port registers clocked over 30 ps before or after the mean flop
+#     arrival at SS (sign-off's port skew check counts the scan chain ends,
+#     which the chain order puts on early-clocked flops);
 #   - clock pins of flops over ECO_CLOCK_SLEW_PS at TT (sign-off's clock
 #     slew limit is 60 ps at TT).
-# Early port registers get a clock buffer of their own in front of the clock
-# pin, and clock pins over the slew limit one next to them. Then
+# Port registers more than ECO_PORT_SKEW_PS early get a clock buffer of their
+# own in front of the clock pin, those more than ECO_PORT_SKEW_PS late have
+# the tree buffers above them changed to SLVT, and clock pins over the slew
+# limit get a buffer next to them. Then
 # repair_design, repair_timing for setup and hold, and a delay buffer on the
 # data pin of any hold endpoint that repair_timing leaves. New and changed
 # cells are legalized with every other cell locked, the nets whose pins
@@ -47,6 +52,15 @@ load_stage $::env(ECO_DB_IN) $corners
 dont_use_cells
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
+# Every net is first estimated from placement, so that a net the repair
+# changes gets a placement estimate in place of its extracted parasitics.
+# Without it such a net was timed with no wire at all (EST-0027, "using wire
+# load models"): R07's first round read +13.3 ps on that view and -16.4 ps
+# once routed and extracted. The extraction then overwrites the estimate of
+# every net it holds, so unchanged nets are timed on their extracted wires.
+# On R06's routed database the placement estimate reads setup 19.8 ps better
+# than the extraction, which ECO_SETUP_MARGIN_PS has to cover.
+estimate_parasitics -placement
 foreach corner $corners {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
@@ -97,6 +111,78 @@ proc early_port_registers {block limit} {
         }
     }
     return $early
+}
+
+proc late_port_registers {block limit} {
+    set mean [mean_flop_arrival $block]
+    set late {}
+    foreach pin [port_registers $block] {
+        if {[string match */CLK $pin]} {
+            set offset [expr {[late_arrival $pin] - $mean}]
+            if {$offset > $limit} {
+                lappend late $pin $offset
+            }
+        }
+    }
+    return $late
+}
+
+# The SLVT flavour of a cell of the same size, or empty if it is SLVT already
+proc faster_flavour {master} {
+    if {[regsub {_75t_(L|R)$} $master {_75t_SL} faster]} {
+        return $faster
+    }
+    return ""
+}
+
+# Late port registers cannot be helped by a buffer. The tree buffers that
+# clock them change to their SLVT flavour, which has the same footprint, so
+# that no cell moves: in each pass, for each late register, the first buffer
+# above it that is not SLVT yet, the leaf buffer first. At most three passes.
+# (Moving each register to a nearby earlier leaf net was tried first, on
+# R06's routed database: the 119 late registers, the input skid of the
+# ingest unit, all took the same leaf net, which then read +35.5 ps.)
+proc speed_up_late_registers {block late} {
+    global round
+    set swapped 0
+    for {set pass 1} {$pass <= 3 && [llength $late]} {incr pass} {
+        set drivers [dict create]
+        foreach {pin offset} $late {
+            set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+            for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+                set driver NULL
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver [$iterm getInst]
+                    }
+                }
+                if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+                    break
+                }
+                set faster [faster_flavour [[$driver getMaster] getName]]
+                if {$faster ne ""} {
+                    dict set drivers [$driver getName] $faster
+                    break
+                }
+                set net NULL
+                foreach iterm [$driver getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        set net [$iterm getNet]
+                    }
+                }
+            }
+        }
+        if {![dict size $drivers]} {
+            break
+        }
+        dict for {name master} $drivers {
+            replace_cell $name $master
+            incr swapped
+            puts "eco $round: clock buffer $name now $master (pass $pass)"
+        }
+        set late [late_port_registers $block $::env(ECO_PORT_SKEW_PS)]
+    }
+    return $swapped
 }
 
 # Clock slew at TT, in ps; the first filter is the worst corner's value
@@ -169,14 +255,17 @@ set hold [tcl::mathfunc::min [slack_ps ss min] [slack_ps tt min] [slack_ps ff mi
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 set early_misses [llength [early_port_registers $block 30.0]]
+set late_misses [llength [late_port_registers $block 30.0]]
 set slow_misses [llength [slow_clock_pins $block 60.0]]
 set early [early_port_registers $block $::env(ECO_PORT_SKEW_PS)]
+set late [late_port_registers $block $::env(ECO_PORT_SKEW_PS)]
 set slow [slow_clock_pins $block $::env(ECO_CLOCK_SLEW_PS)]
-puts [format "eco %d: setup ss %.1f ps, hold %.1f ps; %d slew and %d capacitance misses; %d port registers over 30 ps early, %d over %s ps; %d clock pins over 60 ps at TT, %d over %s ps" \
+puts [format "eco %d: setup ss %.1f ps, hold %.1f ps; %d slew and %d capacitance misses; %d port registers over 30 ps early, %d over %s ps; %d over 30 ps late, %d over %s ps; %d clock pins over 60 ps at TT, %d over %s ps" \
     $round $setup_ss $hold $slew_misses $cap_misses [expr {$early_misses / 2}] \
-    [expr {[llength $early] / 2}] $::env(ECO_PORT_SKEW_PS) [expr {$slow_misses / 2}] \
+    [expr {[llength $early] / 2}] $::env(ECO_PORT_SKEW_PS) [expr {$late_misses / 2}] \
+    [expr {[llength $late] / 2}] $::env(ECO_PORT_SKEW_PS) [expr {$slow_misses / 2}] \
     [expr {[llength $slow] / 2}] $::env(ECO_CLOCK_SLEW_PS)]
-foreach {pin offset} $early {
+foreach {pin offset} [concat $early $late] {
     puts [format "eco %d: port register %s at %+.1f ps from the mean" $round $pin $offset]
 }
 foreach {pin value} $slow {
@@ -184,7 +273,7 @@ foreach {pin value} $slow {
 }
 
 if {$setup_ss >= 0 && $hold >= 0 && $slew_misses == 0 && $cap_misses == 0
-    && !$early_misses && !$slow_misses} {
+    && !$early_misses && !$late_misses && !$slow_misses} {
     puts "eco $round: nothing to repair"
     exit
 }
@@ -223,6 +312,10 @@ for {set pass 1} {$pass <= 3 && [llength $early]} {incr pass} {
     set early [early_port_registers $block $::env(ECO_PORT_SKEW_PS)]
 }
 foreach {pin offset} $early {
+    puts [format "eco %d: port register %s still %+.1f ps from the mean" $round $pin $offset]
+}
+puts "eco $round: [speed_up_late_registers $block $late] clock buffers swapped to SLVT for late port registers"
+foreach {pin offset} [late_port_registers $block $::env(ECO_PORT_SKEW_PS)] {
     puts [format "eco %d: port register %s still %+.1f ps from the mean" $round $pin $offset]
 }
 foreach {pin value} $slow {
@@ -287,6 +380,15 @@ foreach corner $corners {
     }
 }
 puts "eco $round: $patched delay buffers on hold endpoints that repair_timing left"
+
+# The repaired design on its estimate: extracted wires for unchanged nets,
+# placement estimates for changed ones
+report_stage_timing eco${round}_repaired
+if {[info exists ::env(ECO_REPAIR_ONLY)] && $::env(ECO_REPAIR_ONLY) eq "1"} {
+    # An error, so that a make run with the setting left on cannot take the
+    # unrepaired database for a round that found nothing
+    error "eco $round: ECO_REPAIR_ONLY=1, stopped before legalization and routing; nothing written"
+}
 
 # Only new and resized cells move
 set locked {}
