@@ -107,7 +107,10 @@ export ROUTE_ITERATIONS = 64
 # at the worst corner in ps, and slew and capacitance in percent of the
 # cells' limits. A net that the repair changes is timed on a placement
 # estimate, which on R06's routed database read setup 19.8 ps better than
-# the extraction; the setup margin covers that. The slew margin of 35%
+# the extraction. From the repair's estimate to the routed and extracted
+# result setup fell 29.8 ps in R06, 29.7 ps in R07 and 29.0 ps in R08 (from
+# +30.1 to +1.1 ps), whatever the estimate of changed nets; the setup margin
+# of 30 ps covers that, with nothing to spare. The slew margin of 35%
 # makes repair_design buffer the wide select nets of the scale multipliers
 # (one BUFx10 drove 90 loads at 296 ps of slew, against the 320 ps limit,
 # and R07's worst path ran through it); on R06's routed database it buffered

@@ -39,7 +39,18 @@ R06    3d43ab3    sign-off      -23.6     -64.9      -6.7      -         open   
 R07    a751e27    ECO round 1   -16.4     -31.5      0.9       -         0       17,303    70.9        89,408
 R07    a751e27    sign-off      -16.4     -31.5      0.9       -         0       17,303    -           89,408
 R07    0aef260    ECO round 2   -86.6     -16,583.0  10.8      -         0       17,335    74.2        89,822
+R08    119e120    detail route  -4.5      -5.2       -5.7      -         0       17,257    -           88,798
+R08    c62a871    ECO repaired  30.1      0.0        12.0      -         -       17,324    73.4        89,476
+R08    c62a871    ECO (RCX)     1.1       0.0        1.3       -         0       17,324    74.9        89,476
+R08    c62a871    sign-off      1.1       0.0        1.3       -         0       17,324    -           89,476
 =====  =========  ============  ========  =========  =======  ========  ======  ========  ==========  =========
+
+R08 is ``make signoff`` from a clean clone: synthesis to detailed route at
+119e120, which repeat R06's reports and router log exactly (its detail route
+row is the ECO's reading of that database, extracted, with the SDC read
+again), then the ECO and everything after it at c62a871. Its "ECO repaired"
+row is the repair's own estimate before the route; its sign-off row is the
+full ``signoff`` run, which passed every check (see its record).
 
 R07's rows are the first ECO round of R06's routed database, the full
 sign-off run on its final database, which passed routing, drc and lvs (its
@@ -75,3 +86,7 @@ Each record gives the tool's own lines, the diagnosis and the fix.
   session, clock buffers for early port registers and slow clock pins, the
   incremental route given up on DRT-1231, and the second full sign-off run
   (routing, drc, lvs and clocks pass).
+* ``r08_clean_signoff.rst``: ``make signoff`` from a clean clone, the ECO
+  with a placement estimate under the extraction, a 35% slew margin and
+  SLVT leaf buffers for late port registers, and the first full sign-off
+  run in which every check passes.

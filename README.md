@@ -5,39 +5,35 @@ snapshots of 16 digital subcarriers and a record per cycle from carrier and timi
 them for up to 16 leaves, and returns a frequency and clock-offset correction per leaf window and telemetry reports.
 It is delivered as one ASAP7 hard macro, `weiser_cte`, at 1.125 GHz (888 ps), with six SRAM macros.
 
-![Routed layout of run R07, cells coloured by unit](runs/layout.png)
+![Routed layout of run R08, cells coloured by unit](runs/layout.png)
 
-Routed layout of run R07, final database (cells coloured by unit where their names keep it: leaf integrator orange,
+Routed layout of run R08, final database (cells coloured by unit where their names keep it: leaf integrator orange,
 filter green, command pink, tap moments light blue, normalizer blue, ingest and snapshot buffer yellow, gates flattened
 by synthesis grey; SRAMs dark with their pin edge in red).
 
 ## Status
 
-The block is **not signed off**. Run R07 (runs/r07_eco_rounds.rst) took R06's routed database through the reworked
-ECO stage (one round: extraction in its own session, clock buffers for early port registers and slow clock pins,
-setup, slew and hold repair, every signal net routed again on the kept guides), fill, extraction and the GDS, and the
-full `signoff run` (both modes, SS, TT and FF; the block is one level, so this is also its flat timing) ended
-`SIGNOFF FAIL` with two items open, each in `signoff/pending` with its figure and cause:
+The block is **signed off**: the full `signoff run` on run R08's routed GDS (both modes, SS, TT and FF; the block is
+one level, so this is also its flat timing) ended `SIGNOFF PASS weiser_cte: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record`. Setup is met by 1.1 ps at SS and hold by 1.3 ps at FF. One target of the
+project's own is missed (port registers within 30 ps of the mean), and the cell count is over the estimate; both are
+listed in `signoff/pending` and below.
 
-- **slack**: setup -16.4 ps at SS on 3 of 31,245 endpoints (TNS -31.5 ps), the integrator's scale-error path behind a
-  wide select net. The repair reached +13.3 ps on its own estimate, which times every net it changed with no wire
-  (EST-0027); R06 lost 29.8 ps the same way. Hold is met (+0.9 ps at FF).
-- **electrical**: 34 pins over the 320 ps slew limit at SS (40 at TT, 69 at FF), worst 333 ps.
+Run R08 (runs/r08_clean_signoff.rst) is `make signoff` from a clean clone on 8 threads: synthesis to detailed route at
+commit 119e120 (125 minutes; the reports and the router log repeat R06's exactly), then the ECO, finish, the full
+`signoff run` and the own checks at commit c62a871, which changes only the ECO stage. The ECO round now times every
+net it changes on a placement estimate under the extracted parasitics (R07's repair had timed them with no wire),
+buffers nets whose slew is over 65% of the limit (the integrator's wide multiplier selects, which R07's worst path
+ran through), changes the tree buffers above late port registers to SLVT, and repairs to a 30 ps setup margin. It
+read +30.1 ps on its estimate and +1.1 ps once routed and extracted: the reroute cost 29.0 ps, as in R06 and R07, for
+a cause not yet isolated.
 
-Passed in the same run: lock, design, bench, coverage, mutants (29 of 30, 19 of 20 in control logic; the survivors
-are listed in doc/specification.rst), gatesim on the synthesized and the final netlist, size, structure, crossings,
-equiv, rtl, placement, macros, grid, power (56.1 mW), IR drop (1.23%), corners, parasitics, sdc, constrained,
-exceptions, goals, record, and now routing, drc and lvs (0 router violations, 0 judged DRC markers, no open or short)
-and clocks (port skew 31.0 ps against 44.4, clock slew 54.4 ps at TT against 60). The own checks pass on the final
-database: floorplan and scan check (M7 reservation clear in the routed layout, eight chains of 1,918 to 1,919 flops,
-SLVT 4.4%), scan shift through every chain of the final netlist, four-state reset simulation; the clock report puts
-the port registers at -22.9 to +31.4 ps from the mean at SS, 1.4 ps over the project's 30 ps target.
-
-R07 is not a clean `make signoff`: its first ECO round ran through `make eco` (commit a751e27), and that make run was
-stopped during its second round; the finish stage, the sign-off run and the own checks then ran by hand with the
-commands make gives them on the first round's database. A second round by hand (commit 0aef260: nets over 40 loads
-split, 20 ps setup margin) made setup far worse (-86.6 ps), so the ECO stage now runs one round with the first
-round's margins (commit db6ec46); a clean `make signoff` with it has not been run.
+In the clean clone the command passed every item and failed only slack and electrical, on the two pending rows that
+R07 had left and that nothing failed under any more; with them removed, the same command on the same build folder,
+run from the working copy where the lock is compared, gave the verdict above. The own checks pass, apart from one
+target: the clock report puts the port registers at -22.4 to +31.0 ps from the mean at SS (+33.9 at FF), over the
+project's 30 ps target; sign-off's port skew passes at 32.0 ps against 44.4. That and the cell count (85,667 placed
+cells against about 50,000) are open in `signoff/pending`.
 
 The RTL is frozen at commit a8a9d6a with the die outline 211.248 x 132.030 um (27,891 um², core 209.088 x 129.870 um),
 which 54% starting utilization at 1.6:1 gave. RTL changes since freeze, each with its reason: the report queue's
@@ -45,31 +41,31 @@ which 54% starting utilization at 1.6:1 gave. RTL changes since freeze, each wit
 (R03 placement timing).
 
 The table lists the specification's targets against the figures measured. Each figure names its run (runs/) and
-commit; R07 ran the ECO's first round at a751e27 on R06's routed database (277fbbb).
+commit; R08 built synthesis to route at 119e120 and the ECO and everything after it at c62a871.
 
 | target (specification) | measured | run, commit |
 | --- | --- | --- |
-| clock 1.125 GHz (888 ps) at SS 0.63 V 100 C, 5% OCV | WNS -16.4 ps, TNS -31.5 ps, 3 endpoints (sign-off, final); -4.5 ps on the routed database before the ECO | R07, a751e27 |
-| hold at SS and FF | met: +0.9 ps at FF, +19.8 ps at SS (sign-off, final) | R07, a751e27 |
-| uncertainty 25 ps setup, 8 ps hold | in the SDC of both modes; sign-off sdc passes | R07, a751e27 |
-| modes func and scan shift at 100 MHz | both modes signed off in one run; shift meets setup (+375 ps) and hold | R07, a751e27 |
-| port budgets: snap 400, rec 445, cmd 320, rpt 355, corr 440 ps | from the mean clock arrival, both directions; sign-off sdc and constrained pass | R07, a751e27 |
-| port registers within 30 ps of the mean arrival | -22.9 to +31.4 ps at SS (own clock report, scan chain ends included); sign-off port skew 31.0 ps, passes its 44.4 ps | R07, a751e27 |
-| clock-pin slew within the kit's limit (60 ps at TT) | 54.4 ps worst of 15,352 pins (sign-off clocks passes) | R07, a751e27 |
-| SLVT at most 25% of cells | 4.4% of 85,599 cells | R07, a751e27 |
+| clock 1.125 GHz (888 ps) at SS 0.63 V 100 C, 5% OCV | met: WNS +1.1 ps at SS, +204.0 at TT, +270.2 at FF (sign-off, final) | R08, c62a871 |
+| hold at SS and FF | met: +1.3 ps at FF, +22.9 ps at SS (sign-off, final) | R08, c62a871 |
+| uncertainty 25 ps setup, 8 ps hold | in the SDC of both modes; sign-off sdc passes | R08, c62a871 |
+| modes func and scan shift at 100 MHz | both modes signed off in one run; shift meets setup (+375.8 ps) and hold | R08, c62a871 |
+| port budgets: snap 400, rec 445, cmd 320, rpt 355, corr 440 ps | from the mean clock arrival, both directions; sign-off sdc and constrained pass | R08, c62a871 |
+| port registers within 30 ps of the mean arrival | **missed**: -22.4 to +31.0 ps at SS, up to +33.9 at FF (own clock report, scan chain ends included); sign-off port skew 32.0 ps, passes its 44.4 ps | R08, c62a871 |
+| clock-pin slew within the kit's limit (60 ps at TT) | 50.7 ps worst (sign-off clocks passes) | R08, c62a871 |
+| SLVT at most 25% of cells | 4.5% of 85,667 cells | R08, c62a871 |
 | outline 1.6:1 at 54% starting utilization | 1.600 and 53.9%, frozen at 211.248 x 132.030 um | R03, a8a9d6a |
-| pins: snap, rec west; cmd, rpt, corr east; clk, scan south | floorplan check passes on the final database | R07, a751e27 |
-| layers M1 to M7, one M7 track in three reserved, power on M8 and M9 | 1,101 of 1,101 reserved tracks clear of wires, vias and pins in the routed layout | R07, a751e27 |
-| static IR drop 3% per rail | 1.23% (8.6 mV), static, supplies at the M9 pins (sign-off ir) | R07, a751e27 |
-| latency at most 10 cycles | 8 cycles (`bench_correction_latency`) | R07 sign-off, a751e27 |
-| one record per cycle | 1.000 (`bench_record_rate`) | R07 sign-off, a751e27 |
-| snapshots: all 16 in 512 cycles at two lanes | 511.9 cycles a set (`bench_snapshot_cycles`) | R07 sign-off, a751e27 |
-| full scan, eight chains | 15,349 scan flops in chains of 1,918 and 1,919; shift simulation passes on the final netlist | R07, a751e27 |
-| leaf loop worst setup slack, on its own | +70.9 ps after the ECO (extracted) | R07, a751e27 |
-| about 50,000 placed cells (estimate) | 74,091 synthesized, 89,408 instances after the ECO (hold buffers included) | R07, a751e27 |
-| DRC and LVS clean | sign-off routing, drc and lvs pass (drc on 62 of 308 windows, as the command draws them) | R07, a751e27 |
+| pins: snap, rec west; cmd, rpt, corr east; clk, scan south | floorplan check passes on the final database | R08, c62a871 |
+| layers M1 to M7, one M7 track in three reserved, power on M8 and M9 | 1,101 of 1,101 reserved tracks clear of wires, vias and pins in the routed layout | R08, c62a871 |
+| static IR drop 3% per rail | 1.23% (8.6 mV), static, supplies at the M9 pins (sign-off ir) | R08, c62a871 |
+| latency at most 10 cycles | 8 cycles (`bench_correction_latency`) | R08 sign-off, c62a871 |
+| one record per cycle | 1.000 (`bench_record_rate`) | R08 sign-off, c62a871 |
+| snapshots: all 16 in 512 cycles at two lanes | 511.9 cycles a set (`bench_snapshot_cycles`) | R08 sign-off, c62a871 |
+| full scan, eight chains | 15,349 scan flops in chains of 1,918 and 1,919; shift simulation passes on the final netlist | R08, c62a871 |
+| leaf loop worst setup slack, on its own | +74.9 ps after the ECO (extracted) | R08, c62a871 |
+| about 50,000 placed cells (estimate) | 74,091 synthesized, 85,667 placed cells, 89,476 instances with taps after the ECO | R08, c62a871 |
+| DRC and LVS clean | sign-off routing, drc and lvs pass (0 router violations; drc on 62 of 308 windows, as the command draws them) | R08, c62a871 |
 
-The cell count is about 1.8 times the estimate. The per-leaf sums, the 16-entry leaf queue and the configuration
+The cell count is about 1.7 times the estimate. The per-leaf sums, the 16-entry leaf queue and the configuration
 registers are flops, as planned, and their read multiplexers and the kit's QN-only scan flops (an inverter for each
 true output) make up most of the difference. `LANES = 2` was chosen because it comes nearest the estimate
 (runs/r01_first_synthesis.rst).
@@ -84,7 +80,7 @@ with pytest and docutils, and the `signoff` command, which is the project's sign
 | --- | --- |
 | `make test` | the test command of CI: model tests, `signoff --only lock,design,bench,coverage,mutants`, the four-state simulation, the flow through placement, the floorplan check and `signoff --early` on the placed database |
 | `make finish` | RTL to GDS and the hand-off views in `build/flow` (synth, floorplan, pdn, place, cts, grt, route, eco, finish); the eco stage runs rounds of extraction and repair on the routed database, each routing every signal net again on the kept guides, until a round finds nothing to repair or `ECO_ROUNDS` (one) have run |
-| `make signoff` | `make finish`, the full `signoff run`, and the own checks (clock report of insertion delay and skew at ss, tt and ff, scan shift through every chain, four-state simulation, floorplan check on the final database); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. A clean build takes about three hours on 8 threads and one more for each ECO round that repairs (a full detailed route of about 80 minutes and 35 GB); start it in the background |
+| `make signoff` | `make finish`, the full `signoff run`, and the own checks (clock report of insertion delay and skew at ss, tt and ff, scan shift through every chain, four-state simulation, floorplan check on the final database); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. A clean build with one ECO round took 254 minutes on 8 threads in R08 (125 to the routed database, 101 for the ECO round, 28 for finish, sign-off and the own checks; each detailed route peaks at about 34 GB); start it in the background |
 | `make picture` | the layout picture of the placed database |
 | `python3 tests/gen_cases.py` | regenerates the bench vectors in `tests/cases/` from the reference model |
 
