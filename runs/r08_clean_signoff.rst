@@ -152,8 +152,16 @@ netlists and parasitics ended::
 
 Its figures equal those of the run in the clone, and it renewed
 runs/signoff.csv (setup_slack_ns 0.001088, hold_slack_ns 0.001344). The
-``make signoff`` of section 4 ended with an error on the two stale rows; a
-whole ``make signoff`` with them removed has not been run.
+``make signoff`` of section 4 ended with an error on the two stale rows.
+The clone then took commit 5cca0e8, which removes them and changes no stage
+input, and ``make signoff THREADS=8`` found every stage up to date by its
+hashes, ran the command and the own checks, and exited 0 in 18 minutes::
+
+    SIGNOFF PASS weiser_cte: 28 passed; not applicable: lock, frozen,
+    antenna, rebuilt, levels, faults
+
+There the record check compared the figures with runs/signoff.csv and
+passed; lock was not applicable in the clone, as in section 4.
 
 6. Own checks on the final database
 ===================================

@@ -30,7 +30,9 @@ a cause not yet isolated.
 
 In the clean clone the command passed every item and failed only slack and electrical, on the two pending rows that
 R07 had left and that nothing failed under any more; with them removed, the same command on the same build folder,
-run from the working copy where the lock is compared, gave the verdict above. The own checks pass, apart from one
+run from the working copy where the lock is compared, gave the verdict above. At commit 5cca0e8, which removes the rows,
+`make signoff` in the same clone found every stage up to date, reached `SIGNOFF PASS` (lock not applicable there) and
+exited 0. The own checks pass, apart from one
 target: the clock report puts the port registers at -22.4 to +31.0 ps from the mean at SS (+33.9 at FF), over the
 project's 30 ps target; sign-off's port skew passes at 32.0 ps against 44.4. That and the cell count (85,667 placed
 cells against about 50,000) are open in `signoff/pending`.
@@ -85,7 +87,7 @@ with pytest and docutils, and the `signoff` command, which is the project's sign
 | `python3 tests/gen_cases.py` | regenerates the bench vectors in `tests/cases/` from the reference model |
 
 `.ci/run` installs what it needs and calls `make test`; from a clean clone with an empty HOME its last run passed in
-658 s on the 15-core build machine, and its placement repeats the flow's figures exactly. A stage runs
+767 s on the 15-core build machine (commit 5cca0e8), and its placement repeats the flow's figures exactly. A stage runs
 again only when the content of its inputs changes. `THREADS` (default 8) pins the thread count. `build/`
 may be a link to a cache folder.
 
