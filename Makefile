@@ -21,7 +21,7 @@ OPENROAD     = openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS        = yosys -c
 FLOW_COMMON  = flow/common.tcl $(SDC_FILE)
 
-.PHONY: all synth floorplan pdn place cts grt route eco finish check-floorplan clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco trim finish check-floorplan clean FORCE
 all: finish
 
 # ---------------------------------------------------------------------------
@@ -47,6 +47,8 @@ ROUTE_VARS     = $(COMMON_VARS) ROUTE_ITERATIONS
 ECO_VARS       = $(COMMON_VARS) ROUTE_ITERATIONS ECO_ROUNDS ECO_SETUP_MARGIN_PS \
                  ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN ECO_PORT_SKEW_PS ECO_CLOCK_SLEW_PS \
                  ECO_MAX_FANOUT CTS_BUFFERS
+TRIM_VARS      = $(COMMON_VARS) TRIM_PORT_SKEW_PS TRIM_SETUP_MARGIN_PS TRIM_HOLD_ROOM_PS \
+                 TRIM_HOLD_MARGIN_PS TRIM_SETUP_ROOM_PS
 FINISH_VARS    = $(COMMON_VARS) FILL_CELLS
 
 # ---------------------------------------------------------------------------
@@ -119,11 +121,19 @@ ECO = { rm -f $(BUILD)/eco.odb $(BUILD)/eco_round*.odb; in=$(BUILD)/route.odb; \
 $(BUILD)/eco.odb: $(BUILD)/route.odb FORCE
 	$(call run_stage,eco,$(FLOW_COMMON) flow/clock_sinks.tcl flow/eco_extract.tcl flow/eco.tcl $<,$(ECO_VARS),$(ECO))
 
+# Extraction of the ECO's database in a session of its own (eco_extract.tcl),
+# then the flavour trim on it (trim.tcl)
+TRIM = { ECO_DB_IN=$(BUILD)/eco.odb ECO_SPEF=$(BUILD)/trim.spef $(OPENROAD) flow/eco_extract.tcl \
+	     && TRIM_SPEF=$(BUILD)/trim.spef $(OPENROAD) flow/trim.tcl; }
+
+$(BUILD)/trim.odb: $(BUILD)/eco.odb FORCE
+	$(call run_stage,trim,$(FLOW_COMMON) flow/clock_sinks.tcl flow/eco_extract.tcl flow/trim.tcl $<,$(TRIM_VARS),$(TRIM))
+
 FINISH = { $(OPENROAD) flow/finish.tcl \
 	       && for corner in ss tt ff; do VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done \
 	       && klayout -zz -r flow/gds.py; }
 
-$(BUILD)/final.gds: $(BUILD)/eco.odb FORCE
+$(BUILD)/final.gds: $(BUILD)/trim.odb FORCE
 	$(call run_stage,finish,$(FLOW_COMMON) flow/finish.tcl flow/views.tcl flow/gds.py $<,$(FINISH_VARS),$(FINISH))
 
 synth:     $(BUILD)/synth.v
@@ -134,6 +144,7 @@ cts:       $(BUILD)/cts.odb
 grt:       $(BUILD)/grt.odb
 route:     $(BUILD)/route.odb
 eco:       $(BUILD)/eco.odb
+trim:      $(BUILD)/trim.odb
 finish:    $(BUILD)/final.gds
 
 # ---------------------------------------------------------------------------

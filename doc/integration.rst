@@ -27,7 +27,8 @@ Hand-off views
 
 The views are built by ``make`` from a clean checkout with the installed
 tools. The default target (``finish``) runs the stages ``synth``,
-``floorplan``, ``pdn``, ``place``, ``cts``, ``route`` and ``finish`` in turn,
+``floorplan``, ``pdn``, ``place``, ``cts``, ``grt``, ``route``, ``eco``,
+``trim`` and ``finish`` in turn,
 and each stage can also be made on its own. A stage runs again only when
 the hash of its inputs has changed. Everything is written to ``build/flow``,
 which the ``BUILD`` variable of make can move, with logs in ``logs`` and

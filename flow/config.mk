@@ -110,7 +110,8 @@ export ROUTE_ITERATIONS = 64
 # the extraction. From the repair's estimate to the routed and extracted
 # result setup fell 29.8 ps in R06, 29.7 ps in R07 and 29.0 ps in R08 (from
 # +30.1 to +1.1 ps), whatever the estimate of changed nets; the setup margin
-# of 30 ps covers that, with nothing to spare. The slew margin of 35%
+# of 30 ps covers that, with 1.1 ps to spare in R08; the flavour trim below
+# then adds setup margin without routing again. The slew margin of 35%
 # makes repair_design buffer the wide select nets of the scale multipliers
 # (one BUFx10 drove 90 loads at 296 ps of slew, against the 320 ps limit,
 # and R07's worst path ran through it); on R06's routed database it buffered
@@ -131,6 +132,20 @@ export ECO_PORT_SKEW_PS    = 25
 # Flop clock pins over this slew at TT get a clock buffer beside them
 # (sign-off's limit is 60 ps at TT)
 export ECO_CLOCK_SLEW_PS   = 55
+# Flavour trim of the ECO's routed database (flow/trim.tcl): cells change
+# only to another flavour of the same footprint, so no cell moves and no
+# wire changes. Port registers later than TRIM_PORT_SKEW_PS after the mean
+# at any corner get SLVT tree buffers above them (2 ps under the project's
+# 30 ps, since the final extraction after fill reads the same wires);
+# cells on paths under TRIM_SETUP_MARGIN_PS of setup slack at SS change to
+# SLVT where TRIM_HOLD_ROOM_PS of hold slack is left through them; cells on
+# paths under TRIM_HOLD_MARGIN_PS of hold slack change to the next slower
+# flavour where TRIM_SETUP_ROOM_PS of setup slack is left through them
+export TRIM_PORT_SKEW_PS    = 28
+export TRIM_SETUP_MARGIN_PS = 20
+export TRIM_HOLD_ROOM_PS    = 10
+export TRIM_HOLD_MARGIN_PS  = 6
+export TRIM_SETUP_ROOM_PS   = 40
 export FILL_CELLS      = $(foreach tag,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(tag) \
                            FILLER_ASAP7_75t_$(tag) DECAPx1_ASAP7_75t_$(tag) \
                            DECAPx2_ASAP7_75t_$(tag) DECAPx4_ASAP7_75t_$(tag) \

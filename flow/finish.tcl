@@ -5,7 +5,7 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-load_stage $build/eco.odb
+load_stage $build/trim.odb
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------
