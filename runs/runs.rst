@@ -43,9 +43,14 @@ R08    119e120    detail route  -4.5      -5.2       -5.7      -         0      
 R08    c62a871    ECO repaired  30.1      0.0        12.0      -         -       17,324    73.4        89,476
 R08    c62a871    ECO (RCX)     1.1       0.0        1.3       -         0       17,324    74.9        89,476
 R08    c62a871    sign-off      1.1       0.0        1.3       -         0       17,324    -           89,476
+R09    4293b4d    trim (RCX)    20.7      0.0        6.1       -         -       17,324    79.3        89,476
+R09    4293b4d    sign-off      20.7      0.0        6.2       -         0       17,324    -           89,476
 =====  =========  ============  ========  =========  =======  ========  ======  ========  ==========  =========
 
-R08 is ``make signoff`` from a clean clone: synthesis to detailed route at
+R09 is the flavour trim (stage ``trim``, no cell moved and no wire changed)
+on R08's ECO database, then finish and the full sign-off run; its trim row
+is the stage's own reading on the ECO's extracted parasitics, after the
+changes. R08 is ``make signoff`` from a clean clone: synthesis to detailed route at
 119e120, which repeat R06's reports and router log exactly (its detail route
 row is the ECO's reading of that database, extracted, with the SDC read
 again), then the ECO and everything after it at c62a871. Its "ECO repaired"
@@ -90,3 +95,8 @@ Each record gives the tool's own lines, the diagnosis and the fix.
   with a placement estimate under the extraction, a 35% slew margin and
   SLVT leaf buffers for late port registers, and the first full sign-off
   run in which every check passes.
+* ``r09_flavour_trim.rst``: the late port registers traced to one clock
+  wire, the trim stage that changes only cell flavours on the routed
+  database (tree buffers above late port registers, setup and hold paths),
+  and the full sign-off run with setup +20.7 ps and port registers within
+  30 ps at every corner.

@@ -9,11 +9,11 @@ weiser_cte,core_area_um2,27154.3
 weiser_cte,die_area_um2,27891.1
 weiser_cte,excepted_endpoints,4
 weiser_cte,exceptions,3
-weiser_cte,hold_slack_ns,0.001344
+weiser_cte,hold_slack_ns,0.006218
 weiser_cte,max_delays_ns,0.888
 weiser_cte,period_ns,0.888
-weiser_cte,power_mw,56.1647
-weiser_cte,setup_slack_ns,0.001088
+weiser_cte,power_mw,56.1881
+weiser_cte,setup_slack_ns,0.02067
 weiser_cte,synth_cells,74091
 weiser_cte,timed_endpoints,62772
 weiser_cte,wire_length_um,538750
