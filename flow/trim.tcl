@@ -346,58 +346,83 @@ proc hold_room {inst} {
     return $room
 }
 
-set margin $::env(TRIM_SETUP_MARGIN_PS)
-set hold_room $::env(TRIM_HOLD_ROOM_PS)
-set setup_changes 0
-for {set pass 1} {$pass <= 4} {incr pass} {
-    # The cells on the paths are gathered first: a hold query in between
-    # updates the timing and frees the paths found (a crash)
-    set on_paths [dict create]
+# Names of the cells that drive a pin on a path under the slack limit, and
+# the number of endpoints found: delay max (setup) or min (hold), at the
+# given corners. The cells are gathered before any other query: a query in
+# between updates the timing and frees the paths found (a crash).
+proc cells_on_paths {delay scenes limit} {
+    set names [dict create]
     set endpoints 0
-    foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 2000 \
-                          -endpoint_path_count 1 -slack_max $margin] {
-        incr endpoints
-        foreach pin [[$path_end path] pins] {
-            set iterm [sta::sta_to_db_pin $pin]
-            if {$iterm ne "NULL" && [$iterm isOutputSignal]} {
-                dict set on_paths [[$iterm getInst] getName] 1
+    foreach scene $scenes {
+        foreach path_end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 2000 \
+                              -endpoint_path_count 1 -slack_max $limit] {
+            incr endpoints
+            foreach pin [[$path_end path] pins] {
+                set iterm [sta::sta_to_db_pin $pin]
+                if {$iterm ne "NULL" && [$iterm isOutputSignal]} {
+                    dict set names [[$iterm getInst] getName] 1
+                }
             }
         }
     }
-    set changes [dict create]
-    set tight 0
-    foreach name [dict keys $on_paths] {
-        set inst [$block findInst $name]
-        if {[sequential_pin $inst] ne "" || [is_clock_cell $inst]} {
-            continue
-        }
-        set faster [faster_flavour $inst]
-        if {$faster eq ""} {
-            continue
-        }
-        if {[hold_room $inst] < $hold_room} {
-            incr tight
-            continue
-        }
-        dict set changes $name $faster
-    }
-    if {!$endpoints || ![dict size $changes]} {
-        note "trim: setup pass $pass: $endpoints endpoints under $margin ps at SS, no cell left to change ($tight without hold room)"
-        break
-    }
-    set undo [change_cells $changes]
-    set new_state [timing_state]
-    set text [format "trim: setup pass %d: %d endpoints under %s ps at SS, %d cells to SLVT (%d without hold room): %s" \
-        $pass $endpoints $margin [dict size $changes] $tight [state_text $new_state]]
-    if {![state_holds $state $new_state]} {
-        undo_cells $undo
-        note "$text; undone"
-        break
-    }
-    note $text
-    incr setup_changes [dict size $changes]
-    set state $new_state
+    list $endpoints [dict keys $names]
 }
+
+# Up to four passes of one kind, each undone if it breaks the state; returns
+# the number of cells changed. The settings, a dict:
+#   name     setup or hold, for the lines written
+#   delay    max or min;  scenes  corners read;  limit  slack limit in ps
+#   where    text after the limit
+#   flavour  proc giving the new master;  to  text for the new flavour
+#   room     proc giving the other check's slack through a cell
+#   needed   least room in ps;  other  name of the other check
+#   flops    1 if flops may change
+proc path_passes {settings} {
+    global state block
+    dict with settings {}
+    set changed 0
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        lassign [cells_on_paths $delay $scenes $limit] endpoints names
+        set changes [dict create]
+        set tight 0
+        foreach cell $names {
+            set inst [$block findInst $cell]
+            if {[is_clock_cell $inst] || (!$flops && [sequential_pin $inst] ne "")} {
+                continue
+            }
+            set master [$flavour $inst]
+            if {$master eq ""} {
+                continue
+            }
+            if {[$room $inst] < $needed} {
+                incr tight
+                continue
+            }
+            dict set changes $cell $master
+        }
+        if {!$endpoints || ![dict size $changes]} {
+            note "trim: $name pass $pass: $endpoints endpoints under $limit ps$where, no cell left to change ($tight without $other room)"
+            break
+        }
+        set undo [change_cells $changes]
+        set new_state [timing_state]
+        set text [format "trim: %s pass %d: %d endpoints under %s ps%s, %d cells to %s (%d without %s room): %s" \
+            $name $pass $endpoints $limit $where [dict size $changes] $to $tight $other [state_text $new_state]]
+        if {![state_holds $state $new_state]} {
+            undo_cells $undo
+            note "$text; undone"
+            break
+        }
+        note $text
+        incr changed [dict size $changes]
+        set state $new_state
+    }
+    return $changed
+}
+
+set setup_changes [path_passes [dict create name setup delay max scenes ss \
+    limit $::env(TRIM_SETUP_MARGIN_PS) where " at SS" flavour faster_flavour to SLVT \
+    room hold_room needed $::env(TRIM_HOLD_ROOM_PS) other hold flops 0]]
 
 # ---------------------------------------------------------------------------
 # 3. Hold margin
@@ -418,58 +443,9 @@ proc setup_room {inst} {
     return $room
 }
 
-set hold_margin $::env(TRIM_HOLD_MARGIN_PS)
-set setup_room $::env(TRIM_SETUP_ROOM_PS)
-set hold_changes 0
-for {set pass 1} {$pass <= 4} {incr pass} {
-    set on_paths [dict create]
-    set endpoints 0
-    foreach corner $corners {
-        foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 2000 \
-                              -endpoint_path_count 1 -slack_max $hold_margin] {
-            incr endpoints
-            foreach pin [[$path_end path] pins] {
-                set iterm [sta::sta_to_db_pin $pin]
-                if {$iterm ne "NULL" && [$iterm isOutputSignal]} {
-                    dict set on_paths [[$iterm getInst] getName] 1
-                }
-            }
-        }
-    }
-    set changes [dict create]
-    set tight 0
-    foreach name [dict keys $on_paths] {
-        set inst [$block findInst $name]
-        if {[$inst isBlock] || [is_clock_cell $inst]} {
-            continue
-        }
-        set slower [slower_flavour $inst]
-        if {$slower eq ""} {
-            continue
-        }
-        if {[setup_room $inst] < $setup_room} {
-            incr tight
-            continue
-        }
-        dict set changes $name $slower
-    }
-    if {!$endpoints || ![dict size $changes]} {
-        note "trim: hold pass $pass: $endpoints endpoints under $hold_margin ps, no cell left to change ($tight without setup room)"
-        break
-    }
-    set undo [change_cells $changes]
-    set new_state [timing_state]
-    set text [format "trim: hold pass %d: %d endpoints under %s ps, %d cells to a slower flavour (%d without setup room): %s" \
-        $pass $endpoints $hold_margin [dict size $changes] $tight [state_text $new_state]]
-    if {![state_holds $state $new_state]} {
-        undo_cells $undo
-        note "$text; undone"
-        break
-    }
-    note $text
-    incr hold_changes [dict size $changes]
-    set state $new_state
-}
+set hold_changes [path_passes [dict create name hold delay min scenes $corners \
+    limit $::env(TRIM_HOLD_MARGIN_PS) where "" flavour slower_flavour to "a slower flavour" \
+    room setup_room needed $::env(TRIM_SETUP_ROOM_PS) other setup flops 1]]
 
 # The flavour changes can move the clock arrivals a little (pin
 # capacitances), so the port registers are read once more
