@@ -137,6 +137,18 @@ power, IR drop                  56.2 mW (56.19, R08 56.16), 1.23% (8.6 mV)
 It renewed runs/signoff.csv (setup_slack_ns 0.02067, hold_slack_ns
 0.006218, power_mw 56.1881).
 
+In the clean clone (no lock there to compare), ``make signoff THREADS=8``
+at a041b33 found every stage up to date and ended ``SIGNOFF PASS
+weiser_cte: 28 passed; not applicable: lock, frozen, antenna, rebuilt,
+levels, faults``, with the record check (20 of 20) comparing the figures
+with runs/signoff.csv, and exit 0 (16 minutes). Commit f346b4f then put the
+trim's setup and hold passes in one procedure; ``make signoff THREADS=8`` in
+the clone ran the trim again (323 s), which wrote a database identical to
+the last one, so finish stayed up to date by its hashes, and the command and
+the own checks passed again with the same figures, exit 0 (20 minutes).
+``signoff run --only lock`` from the working copy on the same build folder
+passed (2 of 2).
+
 5. Own checks
 =============
 
@@ -172,3 +184,6 @@ Run by the same ``make signoff``:
 * A full ``make signoff`` from an empty build folder at this one commit has
   not been run; R08's clean clone built synthesis to the ECO, and the trim
   and finish ran on it at 4293b4d.
+* The trim's walk up the clock tree repeats a few lines of the ECO's
+  (flow/eco.tcl); they are not shared, since any edit of eco.tcl changes
+  the ECO stage's inputs and would route the block again.

@@ -82,7 +82,7 @@ with pytest and docutils, and the `signoff` command, which is the project's sign
 | `python3 tests/gen_cases.py` | regenerates the bench vectors in `tests/cases/` from the reference model |
 
 `.ci/run` installs what it needs and calls `make test`; from a clean clone with an empty HOME its last run passed in
-767 s on the 15-core build machine (commit 5cca0e8), and its placement repeats the flow's figures exactly. A stage runs
+585 s on the 15-core build machine (commit f346b4f), and its placement repeats the flow's figures exactly. A stage runs
 again only when the content of its inputs changes. `THREADS` (default 8) pins the thread count. `build/`
 may be a link to a cache folder.
 
