@@ -182,10 +182,12 @@ freeze, and the fixes of C1 and C2 are the RTL changes made since.
        cycles and reports come at least 5 cycles apart. Its drop path cannot
        be reached by any test.
      - minor
-     - The two entries are kept. The Weiser-CTE Specification, section 3.6,
-       shows that at most one is busy at a time, so the drop for busy staging
-       cannot occur.
-     - none (the path cannot be reached)
+     - Staging is one register, and its drop and the second entry are
+       removed from ``cte_report_writer``. The Weiser-CTE Specification,
+       section 3.6, shows that the next report arrives at the earliest in
+       the cycle that writes the last word of the staged one.
+     - bench ``reports`` and ``workload`` (every report checked against the
+       model)
    * - C6
      - The specification gave the 16-leaf burst latency at the
        ``LANES = 4`` snapshot rate only.

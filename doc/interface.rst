@@ -240,8 +240,7 @@ words of one packet.
 
 Packets wait in a report queue of 128 words. A word occupies the queue from
 the moment its packet is admitted until the drain reads it out. A leaf
-report is admitted when at least 11 words are free and one of the two
-staging entries in front of the queue is free. Otherwise it is dropped and
+report is admitted when at least 11 words are free. Otherwise it is dropped and
 counted (counter 4), because the leaf path never stalls. The 11 words are the
 report's own 3 and the 8 free words that a command needs before it executes
 (section 6), so reports alone never hold a command back, however slow the
@@ -314,7 +313,7 @@ Index  Counts
 2      subcarrier snapshots skipped for a short, long or missing packet
 3      subcarrier snapshots skipped for zero energy in a column
 4      leaf reports dropped because fewer than 11 report queue words were
-       free or both staging entries were busy
+       free
 5      command packets rejected (NACK)
 6      corrections issued (``corr_valid`` cycles)
 =====  =================================================================
@@ -401,9 +400,9 @@ outcome.
      - Acknowledgments follow command order and leaf reports follow
        window-close order. The order between an acknowledgment and a leaf
        report is free.
-   * - Leaf report and a full report queue or busy staging
-     - With fewer than 11 free words or both staging entries busy, the report
-       is dropped and counted (counter 4). The leaf path never stalls.
+   * - Leaf report and a full report queue
+     - With fewer than 11 free words the report is dropped and counted
+       (counter 4). The leaf path never stalls.
    * - Command and a full report queue
      - The command waits for queue space and ``cmd_tready`` falls, as given
        in section 6. An acknowledgment is never dropped.

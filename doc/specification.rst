@@ -56,12 +56,16 @@ total                                                                    41.5   
 
 Most of the excess is state held in flops (the 16-entry leaf queue and the
 per-leaf sums), the carry-save multipliers, and the kit's flops, which are
-mostly QN-only, so a use of Q costs an inverter. The placed count is
-therefore well above the 50,000 cells estimated in the requirements. The
-plan's allowance for the clock tree and timing repair (about 4,000 cells),
-hold buffers at the SRAM inputs (about 2,200) and hold buffers on scan shift
-paths (about 3,000) still applies as an estimate. The final counts are given
-in the README and the run records.
+mostly QN-only, so a use of Q costs an inverter.
+
+The plan is therefore restated at ``LANES = 2`` from the synthesized design.
+The block is planned at about 74,000 synthesized cells and about 86,000
+placed cells, which includes the clock tree and timing repair (about 4,000
+cells), hold buffers at the SRAM inputs (about 2,200) and hold buffers on
+scan shift paths (about 3,000). The requirements' 50,000 placed cells was an
+estimate made at ``LANES = 4`` before synthesis, and the locked ceiling of
+100,000 cells still applies. The measured counts are given in the README and
+the run records.
 
 LANES = 2 was chosen for two reasons. The tap-moment datapath drops to 8,000
 cells, which brings the block nearer the estimate. More important, two lanes
@@ -399,11 +403,13 @@ behind a 16-leaf burst. Its 2 words were taken when the command executed, so
 reports admitted in the meantime cannot use them and the acknowledgment
 always finds room.
 
-Leaf reports enter a two-entry staging buffer in front of the queue. A
+Leaf reports enter a one-entry staging register in front of the queue. A
 staged report is written within 5 cycles, its 3 words behind at most the
 second word of an acknowledgment, and consecutive reports leave the filter
-unit at least 5 cycles apart. At most one entry is therefore busy at a time,
-and the drop for busy staging entries cannot occur.
+unit at least 5 cycles apart. The next report therefore arrives at the
+earliest in the cycle that writes the last word of the staged one, and the
+register loads at the edge that ends that word. Staging needs no drop of its
+own (review C5).
 
 The drain keeps at most 4 words in reads in flight and its flop buffer, and
 derives ``rpt_tlast`` from the type byte of each header word. ``rpt_tready``
@@ -730,3 +736,68 @@ M7 reservation in the routed layout           floorplan check on the final datab
 M7 reservation in the abstract LEF            not checked: finish.tcl removes the M7
                                               obstructions before it writes the abstract
 ============================================  ==============================================
+
+Implementation flow
+===================
+
+The block is built by make in the stages ``synth``, ``floorplan``, ``pdn``,
+``place``, ``cts``, ``grt``, ``route``, ``eco``, ``trim`` and ``finish``.
+Each stage is one OpenROAD or Yosys script in ``flow/`` that reads the last
+stage's database and writes its own, and it runs again only when the content
+of its inputs or the settings it reads change. The settings are in
+``flow/config.mk``, grouped by stage, with the reason for each margin.
+
+ECO rounds
+----------
+
+The ``eco`` stage repairs the routed design on its extracted parasitics.
+Each round extracts the routed database in a session of its own
+(``flow/eco_extract.tcl``), because extraction drops the router's patches
+from the database in memory, and then runs ``flow/eco.tcl`` on it. The
+round times the design at SS, TT and FF and repairs when any of the
+following miss:
+
+* setup at SS or hold at any corner,
+* the cells' slew and capacitance limits,
+* a port register more than 30 ps from the mean flop arrival at SS,
+* a flop clock pin over 60 ps of slew at TT.
+
+Early port registers get a clock buffer in front of the clock pin, and the
+tree buffers above late ones change to SLVT. Clock pins over
+``ECO_CLOCK_SLEW_PS`` get a buffer beside them. Then ``repair_design``,
+``repair_timing`` for setup and hold, and a delay buffer on the data pin of
+any hold endpoint that ``repair_timing`` leaves. Port nets and port buffers
+are held, so the port paths keep the timing that the budgets were closed
+on. New and resized cells are legalized with every other cell locked, the
+nets whose pins changed or moved get new guides from an incremental global
+route, and the detailed router routes every signal net again on the guides.
+A round fails if the router ends with any violation. The rounds go on until
+one finds nothing to repair or ``ECO_ROUNDS`` have run. With
+``ECO_REPAIR_ONLY=1`` a round stops after the repair and writes the
+estimated timing, so that a repair can be judged before the route.
+
+Flavour trim
+------------
+
+The ``trim`` stage changes cells of the ECO's routed database only to
+another flavour of the same footprint, so no cell moves and no wire
+changes, and the extracted parasitics stay valid. It runs three steps, and
+a pass of any step is undone when it leaves setup at SS or hold at any
+corner below the lesser of zero and its value before the pass, or a port
+register earlier than ``TRIM_PORT_SKEW_PS`` before the mean.
+
+#. Port registers later than ``TRIM_PORT_SKEW_PS`` after the mean flop
+   arrival at any corner have the first tree buffer above them that is not
+   SLVT changed to SLVT, the leaf buffer first, until a pass gains less
+   than 0.5 ps (six passes at most).
+#. Cells on paths with less than ``TRIM_SETUP_MARGIN_PS`` of setup slack at
+   SS change to SLVT where every path through them keeps
+   ``TRIM_HOLD_ROOM_PS`` of hold slack at every corner (four passes at
+   most).
+#. Cells and launching flops on paths with less than
+   ``TRIM_HOLD_MARGIN_PS`` of hold slack at any corner change to the next
+   slower flavour where every path through them keeps
+   ``TRIM_SETUP_ROOM_PS`` of setup slack at SS (four passes at most).
+
+Arrivals are read one corner at a time, because with several corners
+loaded a pin's arrival property is the slow corner's.

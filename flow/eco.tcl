@@ -1,40 +1,6 @@
 # ---------------------------------------------------------------------------
 # eco.tcl   One round of repair on the routed and extracted database
 # ---------------------------------------------------------------------------
-#
-# ECO_ROUND   round number, for names and reports
-# ECO_DB_IN   routed database
-# ECO_SPEF    its parasitics (flow/eco_extract.tcl, a session of its own)
-# ECO_DB_OUT  repaired and routed database, written only when something was
-#             repaired; the Makefile runs rounds until one finds nothing
-# ECO_REPAIR_ONLY  optional; 1 stops the round after the repair, with the
-#             estimated timing in reports/eco<round>_repaired_*, and fails,
-#             so that a repair can be judged before the 80-minute route
-#
-# The database is timed at SS, TT and FF on its extracted parasitics. A round
-# repairs when any of these miss:
-#   - setup at SS, hold at any corner;
-#   - slew or capacitance limits of the cells;
-#   - port registers clocked over 30 ps before or after the mean flop
-#     arrival at SS (sign-off's port skew check counts the scan chain ends,
-#     which the chain order puts on early-clocked flops);
-#   - clock pins of flops over ECO_CLOCK_SLEW_PS at TT (sign-off's clock
-#     slew limit is 60 ps at TT).
-# Port registers more than ECO_PORT_SKEW_PS early get a clock buffer of their
-# own in front of the clock pin, those more than ECO_PORT_SKEW_PS late have
-# the tree buffers above them changed to SLVT, and clock pins over the slew
-# limit get a buffer next to them. Then
-# repair_design, repair_timing for setup and hold, and a delay buffer on the
-# data pin of any hold endpoint that repair_timing leaves. New and changed
-# cells are legalized with every other cell locked, the nets whose pins
-# changed or moved get new guides from an incremental global route, and the
-# detailed router routes every signal net again on the guides (see below). A
-# round fails if the router ends with any violation.
-#
-# This session never extracts (see flow/eco_extract.tcl), so the database it
-# writes keeps the router's patches. R06 routed the whole block again after a
-# new global route of every net, which cost 29.8 ps of setup; the guides of
-# untouched nets now stay as they were.
 
 source flow/common.tcl
 source flow/clock_sinks.tcl
@@ -52,22 +18,15 @@ load_stage $::env(ECO_DB_IN) $corners
 dont_use_cells
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-# Every net is first estimated from placement, so that a net the repair
-# changes gets a placement estimate in place of its extracted parasitics.
-# Without it such a net was timed with no wire at all (EST-0027, "using wire
-# load models"): R07's first round read +13.3 ps on that view and -16.4 ps
-# once routed and extracted. The extraction then overwrites the estimate of
-# every net it holds, so unchanged nets are timed on their extracted wires.
-# On R06's routed database the placement estimate reads setup 19.8 ps better
-# than the extraction, which ECO_SETUP_MARGIN_PS has to cover.
+# Every net gets a placement estimate first, because a net that the repair
+# changes is otherwise timed with no wire at all (EST-0027). The extraction
+# then replaces the estimate of every net it holds.
 estimate_parasitics -placement
 foreach corner $corners {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
 # The port budgets count from the mean arrival, so the SDC is read again on
-# the extracted parasitics (read at load time, the reference register came
-# from estimates: R06's flow read hold +0.9 ps at an input port where
-# sign-off read -6.1 ps)
+# the extracted parasitics
 read_constraints
 report_stage_timing eco${round}_in
 
@@ -85,7 +44,7 @@ proc flop_clock_pins {block} {
     return $pins
 }
 
-# Late arrival at SS (the sign-off corner that binds the port skew), in ps
+# Late arrival at SS, in ps
 proc late_arrival {pin} {
     get_property [get_pins $pin] arrival_max_rise
 }
@@ -135,13 +94,9 @@ proc faster_flavour {master} {
     return ""
 }
 
-# Late port registers cannot be helped by a buffer. The tree buffers that
-# clock them change to their SLVT flavour, which has the same footprint, so
-# that no cell moves: in each pass, for each late register, the first buffer
-# above it that is not SLVT yet, the leaf buffer first. At most three passes.
-# (Moving each register to a nearby earlier leaf net was tried first, on
-# R06's routed database: the 119 late registers, the input skid of the
-# ingest unit, all took the same leaf net, which then read +35.5 ps.)
+# Late port registers cannot be helped by a buffer, so the first tree buffer
+# above each that is not SLVT yet changes flavour (same footprint, no cell
+# moves), at most three passes
 proc speed_up_late_registers {block late} {
     global round
     set swapped 0
@@ -185,7 +140,7 @@ proc speed_up_late_registers {block late} {
     return $swapped
 }
 
-# Clock slew at TT, in ps; the first filter is the worst corner's value
+# Clock slew at TT, in ps
 proc tt_clock_slew {pin} {
     utl::redirectStringBegin
     report_slews -scenes tt [get_pins $pin]
@@ -219,8 +174,7 @@ proc location_of {inst} {
     list [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}]
 }
 
-# A buffer driving only the given pin (an STA pin), placed at the pin's cell;
-# fails if the buffer does not land there (insert_buffer takes microns)
+# Buffer in front of one pin, at its cell
 proc insert_at {block buffer pin name} {
     set iterm [sta::sta_to_db_pin $pin]
     set where [location_of [$iterm getInst]]
@@ -246,10 +200,10 @@ proc insert_at {block buffer pin name} {
     return [$driver getName]
 }
 
-# A round repairs when something misses the limits: slack below zero, the
-# cells' slew and capacitance limits, port registers more than the project's
-# 30 ps before the mean, clock pins over sign-off's 60 ps at TT. It then
-# repairs with the margins of flow/config.mk.
+# ---------------------------------------------------------------------------
+# Misses
+# ---------------------------------------------------------------------------
+
 set setup_ss [slack_ps ss max]
 set hold [tcl::mathfunc::min [slack_ps ss min] [slack_ps tt min] [slack_ps ff min]]
 set slew_misses [sta::max_slew_violation_count]
@@ -282,8 +236,7 @@ if {$setup_ss >= 0 && $hold >= 0 && $slew_misses == 0 && $cap_misses == 0
 # Repair
 # ---------------------------------------------------------------------------
 
-# Pins of every net and the master and place of every cell, to find what the
-# repair changed
+# Nets and cells before the repair
 set before [dict create]
 foreach net [$block getNets] {
     set pins {}
@@ -298,9 +251,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Clock: a buffer of the tree's smallest size in front of each early port
-# register (about 15 ps at SS) until it is within ECO_PORT_SKEW_PS, at most
-# three deep, and one beside each flop whose clock pin is over the slew limit
+# Clock buffers for early port registers and slow clock pins
 set clock_buffer [lindex $::env(CTS_BUFFERS) end]
 set added 0
 for {set pass 1} {$pass <= 3 && [llength $early]} {incr pass} {
@@ -325,8 +276,7 @@ foreach {pin value} $slow {
 }
 puts "eco $round: $added clock buffers inserted"
 
-# Port nets and port buffers stay as built: the port paths keep the timing
-# that the budgets were closed on
+# Port nets and port buffers stay as built
 set held_nets {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -340,12 +290,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# With ECO_MAX_FANOUT above zero, nets of more loads are split too. It is 0
-# (off): R07's second round split 262 nets after its first round had left the
-# worst setup path behind the BUFx10 place9955 (an AO32x1 load at 178 ps);
-# the changed nets were timed with no wire (EST-0027), and after the reroute
-# setup read -86.6 ps (TNS -16,583 ps) and 258 slew misses, with BUFx2 fan-out
-# buffers at 85 to 88 ps on the worst path
+# Data path repair
 if {$::env(ECO_MAX_FANOUT) > 0} {
     set wide 0
     foreach net [$block getNets] {
@@ -360,8 +305,7 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_M
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
 
-# Hold endpoints that repair_timing left (it can leave a few, RSZ-0064): a
-# buffer in front of the data pin where setup there has room for it
+# Hold endpoints that repair_timing left (RSZ-0064) get a delay buffer
 set delay_buffer BUFx2_ASAP7_75t_R
 set patched 0
 foreach corner $corners {
@@ -381,14 +325,17 @@ foreach corner $corners {
 }
 puts "eco $round: $patched delay buffers on hold endpoints that repair_timing left"
 
-# The repaired design on its estimate: extracted wires for unchanged nets,
-# placement estimates for changed ones
+# Estimate of the repaired design
 report_stage_timing eco${round}_repaired
 if {[info exists ::env(ECO_REPAIR_ONLY)] && $::env(ECO_REPAIR_ONLY) eq "1"} {
     # An error, so that a make run with the setting left on cannot take the
     # unrepaired database for a round that found nothing
     error "eco $round: ECO_REPAIR_ONLY=1, stopped before legalization and routing; nothing written"
 }
+
+# ---------------------------------------------------------------------------
+# Legalization and routing
+# ---------------------------------------------------------------------------
 
 # Only new and resized cells move
 set locked {}
@@ -412,7 +359,7 @@ foreach net $held_nets {
     }
 }
 
-# Nets whose pins changed, and nets of cells that moved or changed
+# Touched nets get new guides
 set touched [dict create]
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -447,17 +394,8 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 
-# Every signal wire is destroyed and the detailed router routes the block
-# again on the guides: those of untouched nets are the ones the routed
-# database was built on, and the touched nets have the new ones that the
-# incremental global route just wrote. Clock and signal nets alike; power and
-# ground are special nets and stay.
-#
-# Rerouting only the touched nets was tried first (R07) and stopped twice on
-# DRT-1231, a pin without an access point, on nets the round had not touched
-# (a flop's scan enable in the first iteration, a flop's data pin in the
-# third); the router restarts from its first iteration after each, and each
-# iteration took 10 to 17 minutes, so it was no faster than a full route.
+# Every signal wire is routed again on the guides, because routing only the
+# touched nets stopped on DRT-1231 at pins of untouched ones
 set destroyed 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} {

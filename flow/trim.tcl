@@ -1,39 +1,6 @@
 # ---------------------------------------------------------------------------
-# trim.tcl   Flavour trim of the routed database: late port registers and
-#            setup margin, with no cell moved and no wire changed
+# trim.tcl   Flavour trim of the routed database
 # ---------------------------------------------------------------------------
-#
-# TRIM_SPEF   parasitics of eco.odb (flow/eco_extract.tcl, a session of its
-#             own, since extraction drops the router's patches in memory)
-#
-# Cells change only to their SLVT flavour, which has the same footprint and
-# the same pins, so the routed wires stay as they are and the parasitics
-# read stay valid; only the cells' delays and pin capacitances change.
-#
-# 1. Port registers. The port budgets count from the mean flop arrival, and
-#    the project keeps every port register within 30 ps of it at SS, TT and
-#    FF. Registers later than TRIM_PORT_SKEW_PS at any corner have the first
-#    tree buffer above them that is not SLVT yet changed to SLVT, the leaf
-#    buffer first; then the arrivals are read again, up to six passes, until
-#    a pass gains less than 0.5 ps. In
-#    R08 the latest were the ingest unit's input registers at the west edge,
-#    behind one BUFx16f that drives 18 leaf buffers over about 40 um: the
-#    wire there is about 33 ps at every corner, so FF read the worst offset
-#    (+33.9 ps) and the leaf buffers alone could not bring it under 30.
-# 2. Setup. Cells on paths with less than TRIM_SETUP_MARGIN_PS of setup
-#    slack at SS change to SLVT where every path through them keeps at
-#    least TRIM_HOLD_ROOM_PS of hold slack at every corner, up to four
-#    passes.
-# 3. Hold. Cells on paths with less than TRIM_HOLD_MARGIN_PS of hold slack
-#    at any corner change to the next slower flavour (SLVT to LVT, LVT to
-#    RVT), the launching flops too, where every path through them keeps at
-#    least TRIM_SETUP_ROOM_PS of setup slack at SS, up to four passes.
-# A pass is undone when it leaves setup at SS or hold at any corner below
-# the lesser of zero and its value before the pass, or a port register
-# earlier than TRIM_PORT_SKEW_PS before the mean.
-#
-# Arrivals are read one corner at a time (report_arrival -scene), since
-# with several corners loaded a pin's arrival property is the slow one.
 
 source flow/common.tcl
 source flow/clock_sinks.tcl
@@ -164,10 +131,8 @@ proc offset_range {offsets} {
 # Flavour changes
 # ---------------------------------------------------------------------------
 
-# Another flavour of a cell, if the library has it with the same size and
-# it may be used; else empty. pattern matches the flavours to change. A
-# cell of a type that DONT_USE_CELLS keeps from synthesis and repair but
-# that the flow placed on purpose (the scan flops SDFH*) may change flavour.
+# Another flavour of the same size, or empty. Scan flops (SDFH*) may change
+# flavour although DONT_USE_CELLS keeps them from synthesis and repair.
 proc other_flavour {inst pattern flavour} {
     set master [$inst getMaster]
     if {![regsub "_75t_($pattern)\$" [$master getName] "_75t_$flavour" other]} {

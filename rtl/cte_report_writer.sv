@@ -65,10 +65,8 @@ module cte_report_writer (
     logic              ack_fits;
     logic [1:0]        ack_words;
 
-    logic [1:0][131:0] staging;
-    logic [1:0]        staging_count;
-    logic              staging_head;
-    logic              staging_tail;
+    logic              staging_busy;
+    logic              staging_clk;
     logic [131:0]      head_report;
     logic [1:0]        report_word;
     logic              report_pop;
@@ -94,10 +92,11 @@ module cte_report_writer (
     // Words count from their allocation until the drain reads them, so staged
     // reports and unwritten acknowledgments are included. A report must leave
     // the words of a command free, or a slow sink could hold every command,
-    // even the SET_REPORT that stops the reports. Staging is never full,
-    // because reports come at least 5 cycles apart, and its check is a guard.
+    // even the SET_REPORT that stops the reports. The staging entry needs no
+    // check (review C5): it is written out within 5 cycles, and reports come
+    // at least 5 cycles apart.
     assign report_fits = allocated <= QUEUE_WORDS - COMMAND_WORDS - REPORT_WORDS;
-    assign report_accept = report_valid & report_fits & (staging_count != 2'd2);
+    assign report_accept = report_valid & report_fits;
     assign report_drop = report_valid & ~report_accept;
 
     // An acknowledgment needs its own two words and three for a report in the
@@ -141,56 +140,34 @@ module cte_report_writer (
     // Leaf report staging
     // =======================================================================
 
+    // One entry (review C5). A staged report is written within 5 cycles, 3
+    // words behind at most the second word of an acknowledgment, and the
+    // filter unit sends reports at least 5 cycles apart, so the next report
+    // comes at the earliest in the cycle that writes the last word. The
+    // entry then loads at the edge that ends that word.
     always_ff @(posedge clk) begin
         if (reset_logic) begin
-            staging_tail <= 1'b0;
+            staging_busy <= 1'b0;
         end
         else if (report_accept) begin
-            staging_tail <= ~staging_tail;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (reset_logic) begin
-            staging_head <= 1'b0;
+            staging_busy <= 1'b1;
         end
         else if (report_pop) begin
-            staging_head <= ~staging_head;
+            staging_busy <= 1'b0;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (reset_logic) begin
-            staging_count <= '0;
-        end
-        else if (report_accept && !report_pop) begin
-            staging_count <= staging_count + 2'd1;
-        end
-        else if (report_pop && !report_accept) begin
-            staging_count <= staging_count - 2'd1;
-        end
+    // {leaf, signal, error, timing, phase}
+    cte_clock_gate u_staging_gate (
+        .clk         (clk),
+        .enable      (report_accept),
+        .test_enable (scan_en),
+        .gated_clk   (staging_clk)
+    );
+
+    always_ff @(posedge staging_clk) begin
+        head_report <= {report_leaf, report_signal, report_error, report_timing, report_phase};
     end
-
-    // Two entries of {leaf, signal, error, timing, phase}
-    for (genvar i = 0; i < 2; i++) begin : g_staging
-        logic         entry_clk;
-        logic [131:0] entry;
-
-        cte_clock_gate u_gate (
-            .clk         (clk),
-            .enable      (report_accept && staging_tail == 1'(i)),
-            .test_enable (scan_en),
-            .gated_clk   (entry_clk)
-        );
-
-        always_ff @(posedge entry_clk) begin
-            entry <= {report_leaf, report_signal, report_error, report_timing, report_phase};
-        end
-
-        assign staging[i] = entry;
-    end
-
-    assign head_report = staging[staging_head];
 
     // =======================================================================
     // Acknowledgment slot
@@ -278,7 +255,7 @@ module cte_report_writer (
         else if (ack_second) begin
             write_ack = 1'b1;
         end
-        else if (staging_count != 2'd0) begin
+        else if (staging_busy) begin
             write_report = 1'b1;
         end
         else if (ack_valid && ack_data_ready) begin

@@ -80,3 +80,17 @@ min    = 1.0
 [[goal]]
 figure = "bench_correction_latency"    # cycles, last record of a window to corr_valid
 max    = 10
+
+[[goal]]
+figure = "bench_snapshot_cycles"       # cycles for a set of 16 subcarriers at two lanes (32 each)
+max    = 512
+
+# ---------------------------------------------------------------------------
+# Outline, frozen at RTL freeze: 211.248 x 132.030 um, 1.6:1, 54% starting
+# utilization of the synthesized netlist
+# ---------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 27890
+max    = 27892
