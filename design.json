@@ -59,7 +59,8 @@
       "+test=reconfig",
       "+test=reports",
       "+test=snapshots",
-      "+test=reset"
+      "+test=reset",
+      "+test=leaves"
     ],
     "timescale": "1ns/1ps"
   },

@@ -109,6 +109,17 @@ stage  = "layout"
 reason = "scan flops are swapped in and the eight chains stitched after placement"
 
 # ---------------------------------------------------------------------------
+# Extra benches
+# ---------------------------------------------------------------------------
+
+# Status counter 1 through 65,552 snapshot updates (about 2.1 million cycles).
+# The mutants check tries it only on mutants that the design's runs miss.
+[[extra_bench]]
+top      = "counter_wrap_tb"
+files    = ["tests/counter_wrap_tb.sv"]
+plusargs = ["+sets=4097"]
+
+# ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
 

@@ -843,11 +843,12 @@ def start(case, hold=6):
     case.reset_release()
 
 
-def run_workload():
-    case = Case("workload", 101)
+def one_leaf_then_sixteen(case, source, windows, sets_one, sets_sixteen):
+    """Every leaf at w = 5 with reports on. The map puts all 16 subcarriers on
+    leaf 0 for the given number of windows, then each subcarrier on a leaf of
+    its own for as many, while snapshot sets run."""
     rng = case.random
     tags = case.tags
-    start(case)
 
     # One leaf over all subcarriers
     gains = [(rng.randint(0x2000, 0x6000), rng.randint(-0x6000, 0x6000)) for _ in range(16)]
@@ -859,19 +860,34 @@ def run_workload():
     packets.append(report_words(tags.take(), 0xFFFF))
     case.configure(packets)
 
-    source = RecordSource(0x1234567, step=0x21000)
-    case.rounds(1 + 3 * 32, source)
-    for _ in range(7):
+    case.rounds(1 + windows * 32, source)
+    for _ in range(sets_one):
         case.snapshot_set(channel_set(rng))
 
     # Sixteen single-subcarrier leaves, snapshots keep running
     case.configure([map_words(tags.take(), list(range(16)), 0xFFFF)])
-    case.rounds(1 + 3 * 32, source)
-    for _ in range(5):
+    case.rounds(1 + windows * 32, source)
+    for _ in range(sets_sixteen):
         case.snapshot_set(channel_set(rng))
 
+
+def run_workload():
+    case = Case("workload", 101)
+    start(case)
+    one_leaf_then_sixteen(case, RecordSource(0x1234567, step=0x21000), windows=3, sets_one=7,
+                          sets_sixteen=5)
     case.read_back()
     case.finish(figures=FIGURE_RECORD_RATE | FIGURE_SNAPSHOT_CYCLES)
+    return case
+
+
+def run_leaves():
+    case = Case("leaves", 808)
+    start(case)
+    one_leaf_then_sixteen(case, RecordSource(0x5EAF00D, step=-0x34000, phase_shift=8), windows=2,
+                          sets_one=2, sets_sixteen=2)
+    case.read_back()
+    case.finish()
     return case
 
 
@@ -1579,6 +1595,7 @@ RUNS = {
     "reports": run_reports,
     "snapshots": run_snapshots,
     "reset": run_reset,
+    "leaves": run_leaves,
 }
 
 
