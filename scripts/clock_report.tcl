@@ -17,9 +17,10 @@
 # skew as the spread of late arrivals. Port registers are also given against
 # the mean late arrival of all flops, from which the port budgets count.
 #
-# The report measures; it does not judge the limits. It fails when it cannot
-# measure: a missing file or setting, no flops or port registers, or a sink
-# with no arrival.
+# The report fails when a port register is more than 30 ps from the mean
+# flop arrival at the corner, the project's target at SS, TT and FF, and
+# lists those registers. It also fails when it cannot measure: a missing
+# file or setting, no flops or port registers, or a sink with no arrival.
 
 foreach name {CLOCK_DB CLOCK_CORNER CLOCK_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -158,11 +159,34 @@ line "registers_and_srams_skew_ps %.1f" [expr {$high - $low}]
 line "flop_mean_arrival_ps %.1f" $flop_mean
 
 # Port registers against the mean flop arrival
-set port_late [arrivals [dict get $clock_pins ports] max]
+set port_limit_ps 30.0
+set port_pins [dict get $clock_pins ports]
+set port_late [arrivals $port_pins max]
 lassign [summary $port_late] low - high
 line "port_registers_from_mean_ps %.1f to %+.1f" [expr {$low - $flop_mean}] [expr {$high - $flop_mean}]
+
+set outliers {}
+foreach pin $port_pins value $port_late {
+    set offset [expr {$value - $flop_mean}]
+    if {abs($offset) > $port_limit_ps} {
+        lappend outliers [list [expr {abs($offset)}] $pin $offset]
+    }
+}
+set outliers [lsort -real -decreasing -index 0 $outliers]
+foreach outlier $outliers {
+    lassign $outlier - pin offset
+    line "port_register_over_limit %-60s %+7.1f" $pin $offset
+}
 
 # The tool's own view of the worst skew
 close $out
 report_clock_skew -setup >> $::env(CLOCK_OUT)
 report_clock_min_period >> $::env(CLOCK_OUT)
+
+if {[llength $outliers]} {
+    lassign [lindex $outliers 0] - worst offset
+    error [format "clock report: %d of %d port registers more than %.0f ps from the mean flop arrival at %s, worst %s at %+.1f ps" \
+        [llength $outliers] [llength $port_pins] $port_limit_ps $corner $worst $offset]
+}
+puts [format "clock report: %d port registers within %.0f ps of the mean flop arrival at %s" \
+    [llength $port_pins] $port_limit_ps $corner]
