@@ -109,9 +109,14 @@ export ROUTE_ITERATIONS = 64
 # estimate, which on R06's routed database read setup 19.8 ps better than
 # the extraction. From the repair's estimate to the routed and extracted
 # result setup fell 29.8 ps in R06, 29.7 ps in R07 and 29.0 ps in R08 (from
-# +30.1 to +1.1 ps), whatever the estimate of changed nets; the setup margin
-# of 30 ps covers that, with 1.1 ps to spare in R08; the flavour trim below
-# then adds setup margin without routing again. The slew margin of 35%
+# +30.1 to +1.1 ps), whatever the estimate of changed nets. The loss sits on
+# the nets that repair_design creates on the wide multiplier selects: their
+# estimate takes the kit's M4 resistance (20.3 ohm/um) and no via, while they
+# route on M2 and M3 with a via at each load and extract at about 52 ohm/um
+# (runs/r10_eco_correlation.rst). Until the estimate of changed nets uses
+# this block's own wire resistance, the setup margin stays at 30 ps, the
+# loss measured in three runs; the flavour trim below then adds setup
+# margin without routing again. The slew margin of 35%
 # makes repair_design buffer the wide select nets of the scale multipliers
 # (one BUFx10 drove 90 loads at 296 ps of slew, against the 320 ps limit,
 # and R07's worst path ran through it); on R06's routed database it buffered
