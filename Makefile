@@ -165,7 +165,7 @@ FORCE:
 
 SIGNOFF = signoff run signoff/weiser_cte.toml -D build=$(BUILD)
 
-.PHONY: test test-model test-rtl signoff clock-report picture
+.PHONY: test test-model test-rtl signoff clock-report leaf-loop views picture
 
 test-model:
 	python3 -m pytest -q tests/test_model.py
@@ -188,18 +188,40 @@ clock-report: $(BUILD)/final.gds
 	    cat $(BUILD)/reports/clock_$$corner.txt | sed -n '1,10p'; \
 	done
 
+# Hand-off views: those of the finish stage and the SDC of each mode, one
+# session a mode
+views: $(BUILD)/final.gds
+	for mode in func shift; do \
+	    VIEW_MODE=$$mode $(OPENROAD) scripts/write_mode_sdc.tcl > $(BUILD)/logs/sdc_$$mode.log 2>&1 \
+	        || { tail -n 20 $(BUILD)/logs/sdc_$$mode.log; exit 1; }; \
+	done
+
+# Worst setup slack at SS among the leaf loop's registers, final database
+leaf-loop: $(BUILD)/final.gds
+	$(OPENROAD) scripts/leaf_loop_check.tcl > $(BUILD)/logs/leaf_loop.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/logs/leaf_loop.log; exit 1; }
+	grep '^leaf loop' $(BUILD)/logs/leaf_loop.log
+
 # Every check runs, and the target fails if any of them failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
 SIGNOFF_FLAGS ?=
-signoff: finish
+signoff: views
 	@status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory leaf-loop || status=1; \
 	python3 scripts/four_state_sim.py || status=1; \
 	python3 scripts/scan_shift_sim.py --netlist $(BUILD)/final.v || status=1; \
 	openroad -python -exit scripts/check_floorplan.py --odb $(BUILD)/final.odb \
 	    --netlist $(BUILD)/synth.v --config flow/config.mk || status=1; \
+	openroad -python -exit scripts/check_abstract.py --lef $(BUILD)/weiser_cte.lef \
+	    --odb $(BUILD)/final.odb --netlist $(BUILD)/final.v --config flow/config.mk || status=1; \
+	for corner in ss tt ff; do \
+	    VIEW_CORNER=$$corner sta -no_init -exit scripts/check_liberty.tcl || status=1; \
+	done; \
+	openroad -python -exit scripts/check_handoff_netlist.py --netlist $(BUILD)/final.v \
+	    --odb $(BUILD)/final.odb || status=1; \
 	exit $$status
 
 picture: $(BUILD)/place.odb

@@ -33,7 +33,8 @@ and each stage can also be made on its own. A stage runs again only when
 the hash of its inputs has changed. Everything is written to ``build/flow``,
 which the ``BUILD`` variable of make can move, with logs in ``logs`` and
 reports in ``reports`` below it. The finish stage writes the views listed
-below.
+below, and ``make views`` adds the SDC of each mode. ``make signoff`` builds
+them all and checks them.
 
 =============  ====================================  ==========================================
 View           File in ``build/flow``                Contents
@@ -45,7 +46,8 @@ Liberty, TT    ``weiser_cte_tt.lib``                 timing model, mode func, ty
 Liberty, FF    ``weiser_cte_ff.lib``                 timing model, mode func, fast corner
 netlist        ``final.v``                           routed netlist with the scan chains
 SPEF           ``final.spef``                        parasitics of the routed and filled layout
-SDC            ``weiser_cte.sdc``                    constraints of mode func as timed at SS
+SDC, func      ``weiser_cte_func.sdc``               constraints of mode func (``make views``)
+SDC, shift     ``weiser_cte_shift.sdc``              constraints of mode shift (``make views``)
 DEF, database  ``final.def``, ``final.odb``          routed and filled design
 =============  ====================================  ==========================================
 
@@ -57,6 +59,29 @@ inputs. Each library is named ``weiser_cte_ss``, ``weiser_cte_tt`` or
 ``weiser_cte_ff`` and holds the cell ``weiser_cte``. The kit gives the SRAMs
 a typical view only, which serves at all corners, so figures that
 depend on an SRAM are estimates.
+
+The views are checked by ``make signoff`` with the scripts listed below.
+
+====================================  ========================================================
+Script                                What it checks
+====================================  ========================================================
+``scripts/check_abstract.py``         no pin, obstruction or shape of the abstract LEF on a
+                                      reserved M7 track, each port on its planned edge, power
+                                      pins on M9
+``scripts/check_liberty.tcl``         each Liberty model reads into OpenSTA, has every port of
+                                      the netlist, and its setup, hold and clock-to-output arcs
+                                      fit the port budgets at 888 ps, with no driving cell
+``scripts/check_handoff_netlist.py``  the netlist has the cells and nets of the final
+                                      database and the eight scan chains
+====================================  ========================================================
+
+The Liberty models time each port from the ``clk`` pin, while the budgets
+below count from the mean clock arrival at the registers, which a model
+does not carry. The Liberty check takes that reference as the midpoint of
+the model's two clock-tree paths, so its margins are estimates. The mode
+SDCs keep the sign-off drivers and loads (a ``BUFx4_ASAP7_75t_R`` on each
+input and 4 fF on each output), because they state how the block was
+signed off.
 
 The GDS is streamed by KLayout from the routed DEF, with the kit's layouts
 in place of the standard cells. The two SRAM masters (``fakeram_256x64`` and
@@ -192,5 +217,31 @@ simulation needs the netlist.
 so shifting never disturbs a macro. The SRAMs are not covered by scan, and
 the block contains no memory test logic. ``scan_en`` must be low in
 functional operation and may switch only while ``clk`` runs at the shift
-period, because the block times the paths from ``scan_en`` over one shift
-period.
+period. Its paths inside the block reach every scan flop and clock gate and
+are timed over eleven functional cycles (about 9.8 ns, one shift period),
+not one, so ``scan_en`` must be stable at the pin at least one shift period
+(10 ns) before the first capture edge after it falls, and before the first
+shift edge after it rises. The shift protocol is therefore:
+
+#. With ``clk`` at the shift period, raise ``scan_en`` and wait one period.
+#. Shift as many cycles as the longest chain has flops (given in the
+   README), with ``scan_in`` applied and ``scan_out`` sampled at the
+   budgets of mode shift.
+#. Lower ``scan_en`` and wait one shift period before the capture edge.
+
+The chains invert, because the kit's scan flop has only an inverted output,
+so the value seen at ``scan_out`` depends on the number of inverting stages
+in each chain. The hand-off netlist is the reference for them.
+
+Estimates
+=========
+
+The kit's SRAM macros have a typical view only, which the flow and sign-off
+use at SS, TT and FF. Every figure that includes an SRAM is therefore an
+estimate: the timing of paths into and out of the six macros (their worst
+setup slack at an SRAM input is about 300 ps, so the margin is large), the
+insertion delay of their clock pins, the hold buffers in front of them, and
+the power and IR drop, which assume 3 mW for each 256x64 SRAM and 2 mW for
+the 128x64. The SRAM masters also have no layout, so the GDS holds empty
+cells in their place and the layout checks see only their pins and
+obstructions.

@@ -676,8 +676,8 @@ checked bit-exact against the model.
 ==========  ======================================================================
 Run         Content
 ==========  ======================================================================
-workload    all 16 subcarriers on one leaf, then 16 single-subcarrier leaves,
-            a record in each cycle and snapshot sets back to back, with the
+workload    the sequence of ``leaves`` over three windows of each map, a
+            record in each cycle and snapshot sets back to back, with the
             figures ``record_rate`` (at least 1.0 per cycle) and
             ``snapshot_cycles``, failing if a sustained set takes over 512
             cycles
@@ -704,12 +704,35 @@ reset       reset in mid-traffic on all interfaces with an acknowledgment half
             sent, a beat waiting on each port for the first cycle after reset,
             reset in mid-window, during the filter-state clear and with a set
             in the datapath
+leaves      all 16 subcarriers on one leaf for two windows, then 16
+            single-subcarrier leaves for two windows, every leaf at w = 5 with
+            reports enabled and snapshot sets running, followed by a read of
+            the whole filter state and the counters
 ==========  ======================================================================
 
-Two faults are out of the testbench's reach. A snapshot bank chip enable
-stuck high only adds reads whose data no output uses, and shows only with
-``scan_en`` high. The upper half of status counter 1 needs 65,536 updates
-(about 2.1 million cycles).
+The upper half of a status counter is reached only after 65,536 events. A
+second testbench (``tests/counter_wrap_tb.sv``) covers it for counter 1 in
+one run of about 2.1 million cycles, listed below. It is run by the coverage
+and mutants checks as an extra bench, and the mutants check tries it only
+on mutants that every run above has passed.
+
+================  ============================================================
+Run               Content
+================  ============================================================
+``+sets=4097``    4,097 sets of 16 well-formed packets with energy in both
+                  columns. READ_STATUS of counter 1 must return exactly
+                  65,520 after 4,095 sets and 65,552 after the last, and
+                  counters 0, 2 and 3 must read zero.
+================  ============================================================
+
+One fault remains out of the testbenches' reach. The chip enable of a
+snapshot bank stuck high (``u_snapshot.u_bank_b_lo.chip_enable``) only adds
+reads while the bank is idle. Their data reaches the lanes only on beats
+without a valid tag, which are never summed, so the fault costs power
+alone. With ``scan_en`` high the RTL disables the macro and the fault does
+not, and no run drives ``scan_en`` high. The sign-off analysis that sets
+such RAM changes aside does not conclude on this one within its time limit,
+so it counts as a survivor.
 
 The project's own checks cover what sign-off does not measure. They are
 listed below with what runs them.
@@ -721,20 +744,27 @@ outline ratio and starting utilization,       floorplan check on the placed desi
 macro orientation and keep-outs, pin edges,   (``make check-floorplan``), also in CI
 routing layers, M7 reservation, scan chains,
 SLVT share
-worst setup slack of the leaf loop            timing summary of each flow stage, listed
-                                              in each run's table
+worst setup slack of the leaf loop at or      ``scripts/leaf_loop_check.tcl`` on the final
+above zero                                    database (``make leaf-loop``, part of
+                                              ``make signoff``), also listed in each
+                                              run's table
 clock skew and insertion delay, port          ``scripts/clock_report.tcl`` at SS, TT and FF
 registers (scan chain ends and the reset      on the final database (``make clock-report``,
-synchronizer included) against the mean       part of ``make signoff``)
-arrival
+synchronizer included) within 30 ps of the    part of ``make signoff``), failing on any
+mean arrival                                  register over 30 ps
 scan shift through all chains                 ``scripts/scan_shift_sim.py`` on the final
                                               netlist (``make signoff``)
 no control output unknown after reset         ``scripts/four_state_sim.py`` in Icarus
                                               (``make test`` and ``make signoff``)
 M7 reservation in the routed layout           floorplan check on the final database
                                               (``make signoff``)
-M7 reservation in the abstract LEF            not checked: finish.tcl removes the M7
-                                              obstructions before it writes the abstract
+abstract LEF: reserved M7 tracks free, pin    ``scripts/check_abstract.py``
+edges, power pins on M9                       (``make signoff``)
+Liberty models: every port, arcs within the   ``scripts/check_liberty.tcl`` at SS, TT and FF
+port budgets, written without a driving       (``make signoff``)
+cell
+hand-off netlist equal to the final           ``scripts/check_handoff_netlist.py``
+database, eight scan chains                   (``make signoff``)
 ============================================  ==============================================
 
 Implementation flow
