@@ -224,5 +224,5 @@ signoff: views
 	    --odb $(BUILD)/final.odb || status=1; \
 	exit $$status
 
-picture: $(BUILD)/place.odb
-	openroad -python scripts/layout_picture.py $< runs/layout.png 900
+picture: $(BUILD)/final.gds
+	openroad -python scripts/layout_picture.py $(BUILD)/final.odb runs/layout.png 900

@@ -303,7 +303,9 @@ if {$::env(ECO_MAX_FANOUT) > 0} {
 }
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+# Hold buffers must leave the setup margin, or they land on setup-critical
+# paths that share an endpoint with a short one
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin $::env(ECO_SETUP_MARGIN_PS)
 
 # Hold endpoints that repair_timing left (RSZ-0064) get a delay buffer
 set delay_buffer BUFx2_ASAP7_75t_R
