@@ -9,33 +9,12 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_items import check, failures, listed, read_config  # noqa: E402
+
 M7_LAYERS = {"M7", "V6", "V7"}
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "M9"
-
-failures = []
-
-
-def check(condition, message):
-    print(("PASS  " if condition else "FAIL  ") + message)
-    if not condition:
-        failures.append(message)
-
-
-def listed(names, count=4):
-    names = sorted(names)
-    return ": " + " ".join(names[:count]) + (" ..." if len(names) > count else "") if names else ""
-
-
-def read_config(path):
-    settings = {}
-    text = open(path).read().replace("\\\n", " ")
-    for line in text.splitlines():
-        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*(#.*)?$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
-    return settings
-
 
 # ---------------------------------------------------------------------------
 # Abstract LEF

@@ -3,10 +3,14 @@
 # ---------------------------------------------------------------------------
 
 import argparse
+import os
 import re
 import sys
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_items import read_config  # noqa: E402
 
 RATIO_TOLERANCE = 0.01
 UTILIZATION_TOLERANCE = 0.01
@@ -42,16 +46,6 @@ def check(condition, message):
     print(("pass  " if condition else "FAIL  ") + message)
     if not condition:
         failures.append(message)
-
-
-def read_config(path):
-    settings = {}
-    text = open(path).read().replace("\\\n", " ")
-    for line in text.splitlines():
-        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*(#.*)?$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
-    return settings
 
 
 def netlist_area(path, db, micron):

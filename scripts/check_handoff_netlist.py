@@ -12,21 +12,9 @@ import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import scan_shift_sim  # noqa: E402
+from check_items import check, failures, listed  # noqa: E402
 
 REPEATER = re.compile(r"^(INV|BUF|HB)")
-
-failures = []
-
-
-def check(condition, message):
-    print(("PASS  " if condition else "FAIL  ") + message)
-    if not condition:
-        failures.append(message)
-
-
-def listed(names, count=4):
-    names = sorted(names)
-    return ": " + " ".join(names[:count]) + (" ..." if len(names) > count else "") if names else ""
 
 
 # The database escapes brackets in flat names, the netlist escapes the
