@@ -98,6 +98,19 @@ out. It is timed in mode func at 888 ps and in mode shift at 10 ns, with the
 uncertainties and corners given in the Weiser-CTE Specification, section
 6.1.
 
+The insertion delay of the routed tree and the offsets of the port
+registers from the mean flop arrival are listed below (run R10, final
+database, the project's clock report). The top should balance its clock to
+the mean arrival, because the port budgets count from it.
+
+======  ======================  ===================  =========================
+Corner  Flop arrival (ps)       Mean arrival (ps)    Port registers from mean
+======  ======================  ===================  =========================
+SS      316.0 to 440.4          369.0                -22.9 to +23.6 ps
+TT      228.7 to 326.6          269.8                -19.8 to +22.9 ps
+FF      180.7 to 264.2          215.6                -18.5 to +22.5 ps
+======  ======================  ===================  =========================
+
 ``rst_n`` is active low and asynchronous to ``clk``. It reaches only the
 first stage of the three-stage synchronizer ``u_reset``, so the top may
 assert and release it at any time. Inside the block the path from the pin
@@ -196,7 +209,8 @@ kit's decap and filler cells.
 The block's share of the static IR drop is 3% of the supply on each rail,
 counted from its M9 pins to its cells. It assumes 3 mW for each 256x64 SRAM
 and 2 mW for the 128x64 (estimates), with the cell activity of the
-testbench's workload run. The top's own drop to the M9 pins adds to the
+testbench's workload run. The block's own drop is 1.23% (8.6 mV) in run R10, with
+ideal supplies at its M9 pins. The top's own drop to the M9 pins adds to the
 block's, so the chip's drop budget must hold both.
 
 Scan

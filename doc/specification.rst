@@ -796,7 +796,9 @@ Early port registers get a clock buffer in front of the clock pin, and the
 tree buffers above late ones change to SLVT. Clock pins over
 ``ECO_CLOCK_SLEW_PS`` get a buffer beside them. Then ``repair_design``,
 ``repair_timing`` for setup and hold, and a delay buffer on the data pin of
-any hold endpoint that ``repair_timing`` leaves. Port nets and port buffers
+any hold endpoint that ``repair_timing`` leaves. The hold repair keeps the
+setup margin, because an endpoint can have a short path that needs hold and
+a long one that needs setup. Port nets and port buffers
 are held, so the port paths keep the timing that the budgets were closed
 on. New and resized cells are legalized with every other cell locked, the
 nets whose pins changed or moved get new guides from an incremental global

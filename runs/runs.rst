@@ -35,17 +35,38 @@ R06    277fbbb    cts           -0.3      -0.3       8.9       -         -      
 R06    277fbbb    global route  5.2       0.0        9.7       0         -       17,257    53.1        88,798
 R06    277fbbb    detail (RCX)  -4.5      -5.2       -3.6      -         0       17,257    73.4        88,798
 R06    3d43ab3    ECO (RCX)     -23.6     -64.9      -5.1      0         0       17,275    65.3        89,034
-R06    3d43ab3    sign-off      -23.6     -64.9      -6.7      -         open    17,275    -           89,034
+R06    3d43ab3    sign-off      -23.6     -64.9      -6.7      -         open    17,275    65.3        89,034
 R07    a751e27    ECO round 1   -16.4     -31.5      0.9       -         0       17,303    70.9        89,408
-R07    a751e27    sign-off      -16.4     -31.5      0.9       -         0       17,303    -           89,408
+R07    a751e27    sign-off      -16.4     -31.5      0.9       -         0       17,303    70.9        89,408
 R07    0aef260    ECO round 2   -86.6     -16,583.0  10.8      -         0       17,335    74.2        89,822
-R08    119e120    detail route  -4.5      -5.2       -5.7      -         0       17,257    -           88,798
+R08    119e120    detail route  -4.5      -5.2       -5.7      -         0       17,257    73.4        88,798
 R08    c62a871    ECO repaired  30.1      0.0        12.0      -         -       17,324    73.4        89,476
 R08    c62a871    ECO (RCX)     1.1       0.0        1.3       -         0       17,324    74.9        89,476
-R08    c62a871    sign-off      1.1       0.0        1.3       -         0       17,324    -           89,476
+R08    c62a871    sign-off      1.1       0.0        1.3       -         0       17,324    74.9        89,476
 R09    4293b4d    trim (RCX)    20.7      0.0        6.1       -         -       17,324    79.3        89,476
-R09    4293b4d    sign-off      20.7      0.0        6.2       -         0       17,324    -           89,476
+R09    4293b4d    sign-off      20.7      0.0        6.2       -         0       17,324    79.3        89,476
+R10    10b1a02    place         -70.4     -12,558.6  -11.9     -         -       16,215    18.5        80,846
+R10    10b1a02    cts           -1.7      -2.1       9.8       -         -       17,110    33.0        87,682
+R10    10b1a02    global route  0.4       0.0        5.7       0         -       17,171    56.9        88,376
+R10    10b1a02    detail (RCX)  -30.8     -437.8     -0.7      -         0       17,171    68.6        88,376
+R10    10b1a02    ECO repaired  4.3       0.0        12.0      -         -       17,236    68.7        89,050
+R10    8a6d3d2    ECO repaired  30.2      0.0        12.0      -         -       17,236    68.7        89,054
+R10    8a6d3d2    ECO (RCX)     -25.1     -264.3     3.4       -         0       17,236    72.0        89,054
+R10    8a6d3d2    trim (RCX)    25.0      0.0        6.8       -         -       17,236    72.1        89,054
+R10    release    sign-off      25.0      0.0        6.8       -         0       17,236    72.1        89,054
 =====  =========  ============  ========  =========  =======  ========  ======  ========  ==========  =========
+
+R10 is ``make signoff`` in a fresh clone with an empty build folder:
+synthesis to detailed route at 10b1a02, whose first ECO round was stopped
+during its route (its "ECO repaired" row), then the ECO and every later stage
+at 8a6d3d2 in the same build folder (see its record). Its sign-off row is the
+full ``signoff run`` on the final database at the release commit, whose
+stage inputs equal 8a6d3d2's. Leaf loop figures of the sign-off rows are read
+on the final database for R09 and R10 (``scripts/leaf_loop_check.tcl``,
+``final_timing.txt``); for R06 to R08 they repeat the ECO's extracted reading
+of the same wires, because those final databases are no longer kept. The
+leaf loop was not taken at R02's placement, R03's tree and global route and
+R05's detailed route, and their databases are gone.
 
 R09 is the flavour trim (stage ``trim``, no cell moved and no wire changed)
 on R08's ECO database, then finish and the full sign-off run; its trim row
@@ -100,3 +121,15 @@ Each record gives the tool's own lines, the diagnosis and the fix.
   database (tree buffers above late port registers, setup and hold paths),
   and the full sign-off run with setup +20.7 ps and port registers within
   30 ps at every corner.
+* ``r10_clean_rebuild.rst``: ``make signoff`` from an empty build folder,
+  the hold repair that spent the ECO's setup margin and its fix, the trim
+  that closed the routed ECO, and the release run.
+* ``r10_eco_correlation.rst``: the ECO's loss from its estimate to the
+  routed extraction, traced to the resistance of nets that repair_design
+  creates on the wide selects.
+* ``r10_clock_tree.rst``: where the clock arrival spread comes from, the
+  hold buffers by stage and kind, and why the tree stays.
+* ``r10_bench.rst``: the ``leaves`` run and the counter wrap testbench that
+  catches the last control mutant.
+* ``r10_own_checks.rst`` and ``r10_view_checks.rst``: the own checks and
+  the checks of the hand-off views, each seen failing on a planted input.
