@@ -5,67 +5,80 @@ snapshots of 16 digital subcarriers and a record per cycle from carrier and timi
 them for up to 16 leaves, and returns a frequency and clock-offset correction per leaf window and telemetry reports.
 It is delivered as one ASAP7 hard macro, `weiser_cte`, at 1.125 GHz (888 ps), with six SRAM macros.
 
-![Routed layout of run R09, cells coloured by unit](runs/layout.png)
+![Routed layout of run R10, cells coloured by unit](runs/layout.png)
 
-Routed layout of run R09, final database (cells coloured by unit where their names keep it: leaf integrator orange,
+Routed layout of run R10, final database (cells coloured by unit where their names keep it: leaf integrator orange,
 filter green, command pink, tap moments light blue, normalizer blue, ingest and snapshot buffer yellow, gates flattened
-by synthesis grey; SRAMs dark with their pin edge in red). R09 moved no cell of R08, so the picture is R08's too.
+by synthesis grey; SRAMs dark with their pin edge in red).
 
-## Status
+## Status: release 1.0
 
-The block is **signed off**: the full `signoff run` on run R09's routed GDS (both modes, SS, TT and FF; the block is
-one level, so this is also its flat timing) ended `SIGNOFF PASS weiser_cte: 28 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults, record`. Setup is met by 20.7 ps at SS and hold by 6.2 ps at FF, and the port
-registers lie within the project's 30 ps of the mean clock arrival at every corner. The cell count is over the
-estimate; that is listed in `signoff/pending` and below.
+The block is **signed off**, release 1.0. The full `signoff run` on run R10's routed GDS (both modes, SS, TT and FF;
+the block is one level, so this is also its flat timing) ended `SIGNOFF PASS weiser_cte: 27 passed; not applicable:
+lock, frozen, antenna, rebuilt, levels, faults, record` at commit 4f1fbef, whose inputs to `make signoff` equal the release's, and every own check of `make signoff` passed. `signoff run --release` on the same build ended `SIGNOFF PASS weiser_cte: 28 passed` with the record check 20 of 20.
+Later commits up to the release change only documents and records. The lock check passes from the working copy.
+Nothing is in a pending list.
 
-Run R09 (runs/r09_flavour_trim.rst) adds the stage `trim` (commit 4293b4d) to run R08's build: on the ECO's routed
-and extracted database it changes cells only to another flavour of the same footprint, so no cell moves and no wire
-changes. Six tree buffers above late port registers go to SLVT (R08's latest port registers sat behind one BUFx16f
-that drives 18 leaf buffers over about 40 um, a wire of 33 ps at every corner), 263 cells on paths under 20 ps of
-setup slack go to SLVT, and four cells on paths under 6 ps of hold slack go one flavour slower. Setup went from +1.1
-to +20.7 ps, hold at FF from +1.3 to +6.2 ps, and the port registers from up to +33.9 ps (FF) to at most +27.2 ps.
+Closed in this release: review C5 (one-entry report staging), the planned size at `LANES = 2`, the ECO's setup loss
+traced to its cause (runs/r10_eco_correlation.rst), the hold repair that spent the ECO's setup margin (fixed at
+8a6d3d2), the clock tree read and kept (runs/r10_clock_tree.rst), the hand-off views and their checks, own checks that
+fail on a miss, the `leaves` bench run and the counter wrap testbench.
 
-Run R08 (runs/r08_clean_signoff.rst) is `make signoff` from a clean clone on 8 threads: synthesis to detailed route at
-commit 119e120 (125 minutes), then the ECO at c62a871, whose repair read +30.1 ps on its estimate and +1.1 ps once
-routed and extracted: the reroute cost 29.0 ps, as in R06 and R07, for a cause not yet isolated. R09's trim and
-finish ran in that clone's build folder, whose earlier stages its hashes found up to date.
+Open: the ECO still estimates the nets it creates with the kit's M4 resistance, so it keeps a 30 ps setup margin, and
+its routed result relies on the trim stage (R10's ECO read -25.1 ps after its route, +25.0 ps after the trim). R10's
+build is not one commit from an empty folder: synthesis to route ran at 10b1a02 and the ECO onward at 8a6d3d2, with
+equal inputs for the earlier stages (see the record).
 
-The RTL is frozen at commit a8a9d6a with the die outline 211.248 x 132.030 um (27,891 um², core 209.088 x 129.870 um),
-which 54% starting utilization at 1.6:1 gave. RTL changes since freeze, each with its reason: the report queue's
-11-word rule (design review C1), the acknowledgment header register (rtl check report) and the normalizer multiplier
-(R03 placement timing).
+The table lists the specification's targets against the figures measured on run R10 (runs/r10_clean_rebuild.rst),
+whose final database was built by synthesis to detailed route at commit 10b1a02 and by the ECO and every later stage
+at 8a6d3d2, with the same stage inputs as the release commit.
 
-The table lists the specification's targets against the figures measured. Each figure names its run (runs/) and
-commit; R08 built synthesis to route at 119e120 and the ECO at c62a871, and R09 the trim and everything after it at
-4293b4d in the same build folder.
-
-| target (specification) | measured | run, commit |
+| target (specification) | measured | run |
 | --- | --- | --- |
-| clock 1.125 GHz (888 ps) at SS 0.63 V 100 C, 5% OCV | met: WNS +20.7 ps at SS, +199.7 at TT, +269.7 at FF (sign-off, final) | R09, 4293b4d |
-| hold at SS and FF | met: +6.2 ps at FF, +16.3 at TT, +26.3 at SS (sign-off, final) | R09, 4293b4d |
-| uncertainty 25 ps setup, 8 ps hold | in the SDC of both modes; sign-off sdc passes | R09, 4293b4d |
-| modes func and scan shift at 100 MHz | both modes signed off in one run; shift meets setup (+381.0 ps) and hold (+6.2 ps) | R09, 4293b4d |
-| port budgets: snap 400, rec 445, cmd 320, rpt 355, corr 440 ps | from the mean clock arrival, both directions; sign-off sdc and constrained pass | R09, 4293b4d |
-| port registers within 30 ps of the mean arrival | met: -21.0 to +18.9 ps at SS, -18.4 to +19.1 at TT, -17.6 to +27.2 at FF (own clock report, scan chain ends included); sign-off port skew 25.9 ps against its 44.4 ps | R09, 4293b4d |
-| clock-pin slew within the kit's limit (60 ps at TT) | 50.7 ps worst (sign-off clocks passes) | R09, 4293b4d |
-| SLVT at most 25% of cells | 4.8% of 85,667 cells | R09, 4293b4d |
-| outline 1.6:1 at 54% starting utilization | 1.600 and 53.9%, frozen at 211.248 x 132.030 um | R03, a8a9d6a |
-| pins: snap, rec west; cmd, rpt, corr east; clk, scan south | floorplan check passes on the final database | R09, 4293b4d |
-| layers M1 to M7, one M7 track in three reserved, power on M8 and M9 | 1,101 of 1,101 reserved tracks clear of wires, vias and pins in the routed layout | R09, 4293b4d |
-| static IR drop 3% per rail | 1.23% (8.6 mV), static, supplies at the M9 pins (sign-off ir) | R09, 4293b4d |
-| latency at most 10 cycles | 8 cycles (`bench_correction_latency`) | R09 sign-off, 4293b4d |
-| one record per cycle | 1.000 (`bench_record_rate`) | R09 sign-off, 4293b4d |
-| snapshots: all 16 in 512 cycles at two lanes | 511.9 cycles a set (`bench_snapshot_cycles`) | R09 sign-off, 4293b4d |
-| full scan, eight chains | 15,349 scan flops in chains of 1,918 and 1,919; shift simulation passes on the final netlist | R09, 4293b4d |
-| leaf loop worst setup slack, on its own | +79.3 ps after the trim (extracted) | R09, 4293b4d |
-| about 50,000 placed cells (estimate) | 74,091 synthesized, 85,667 placed cells, 89,476 instances with taps after the ECO and the trim | R09, 4293b4d |
-| DRC and LVS clean | sign-off routing, drc and lvs pass (0 router violations; drc on 62 of 308 windows, as the command draws them) | R09, 4293b4d |
+| clock 1.125 GHz (888 ps) at SS 0.63 V 100 C, 5% OCV | met: WNS +25.0 ps at SS, +199.4 at TT, +258.9 at FF (sign-off, final) | R10 |
+| hold at SS and FF | met: +6.8 ps at FF, +18.3 at TT, +29.8 at SS (sign-off, final) | R10 |
+| uncertainty 25 ps setup, 8 ps hold | in the SDC of both modes; sign-off sdc passes | R10 |
+| modes func and scan shift at 100 MHz | both modes signed off in one run; shift meets setup (+423.5 ps) and hold (+6.8 ps) | R10 |
+| port budgets: snap 400, rec 445, cmd 320, rpt 355, corr 440 ps | from the mean clock arrival, both directions; sign-off sdc and constrained pass; Liberty check passes at SS, TT and FF | R10 |
+| port registers within 30 ps of the mean arrival | met: -22.9 to +23.6 ps at SS, -19.8 to +22.9 at TT, -18.5 to +22.5 at FF (own clock report, which fails over 30 ps); sign-off port skew 24.5 ps against its 44.4 ps | R10 |
+| clock-pin slew within the kit's limit (60 ps at TT) | 54.3 ps worst (sign-off clocks passes) | R10 |
+| clock insertion and skew | 342.2 ps latency, 117.1 ps skew (sign-off); flops at 316.0 to 440.4 ps at SS | R10 |
+| SLVT at most 25% of cells | 5.6% of 85,245 cells | R10 |
+| outline 1.6:1 at 54% starting utilization | 1.600 and 53.9%, frozen at 211.248 x 132.030 um (die_area_um2 27,891, locked goal 27,890 to 27,892) | R10 |
+| pins: snap, rec west; cmd, rpt, corr east; clk, scan south | floorplan check and abstract LEF check pass | R10 |
+| layers M1 to M7, one M7 track in three reserved, power on M8 and M9 | 1,101 of 1,101 reserved tracks clear in the routed layout and in the abstract LEF; power pins on M9 | R10 |
+| static IR drop 3% per rail | 1.23% (8.6 mV), static, supplies at the M9 pins (sign-off ir) | R10 |
+| power | 55.8 mW at TT on the workload run (SRAM power estimated) | R10 |
+| latency at most 10 cycles | 8 cycles (`bench_correction_latency`) | R10 |
+| one record per cycle | 1.000 (`bench_record_rate`) | R10 |
+| snapshots: all 16 in 512 cycles at two lanes | 511.9 cycles a set (`bench_snapshot_cycles`, locked goal at most 512) | R10 |
+| 16 subcarriers on one leaf, then 16 single-subcarrier leaves | bit-exact against the model in bench run `leaves` (5,304 cycles, 34 corrections, 34 reports) | R10 |
+| full scan, eight chains | 15,214 scan flops in eight chains; shift simulation and the hand-off netlist check pass on the final netlist | R10 |
+| leaf loop worst setup slack, on its own | +72.1 ps at SS on the final database (`scripts/leaf_loop_check.tcl`) | R10 |
+| about 50,000 placed cells (estimate) | 73,654 synthesized, 85,245 placed cells (plan restated at about 74,000 and 86,000) | R10 |
+| DRC and LVS clean | sign-off routing, drc and lvs pass (0 router violations; drc on 62 of 308 windows, as the command draws them) | R10 |
+| verification | lines 98.0%, mutants 29 of 30 and control 20 of 20 caught (the survivor is a power-only chip enable) | R10 |
 
-The cell count is about 1.7 times the estimate. The per-leaf sums, the 16-entry leaf queue and the configuration
-registers are flops, as planned, and their read multiplexers and the kit's QN-only scan flops (an inverter for each
-true output) make up most of the difference. `LANES = 2` was chosen because it comes nearest the estimate
-(runs/r01_first_synthesis.rst).
+The requirements estimated about 50,000 placed cells. The specification restates the plan at `LANES = 2` from the
+synthesized design (about 74,000 synthesized and 86,000 placed cells), because the per-leaf sums, the 16-entry leaf
+queue and the configuration registers are flops, as planned, and their read multiplexers and the kit's QN-only scan
+flops (an inverter for each true output) make up most of the difference from the estimate.
+
+## Hand-off views
+
+`make views` builds every view from the final database in `build/flow` (it runs the flow first if needed), and
+`make signoff` checks them. None of them is committed.
+
+| view | file in `build/flow` | written by |
+| --- | --- | --- |
+| GDS | `final.gds` | finish stage (`flow/gds.py`) |
+| abstract LEF | `weiser_cte.lef` | finish stage (`flow/finish.tcl`) |
+| Liberty at SS, TT and FF | `weiser_cte_ss.lib`, `weiser_cte_tt.lib`, `weiser_cte_ff.lib` | finish stage (`flow/views.tcl`, one corner a session, no driving cell) |
+| scan-inserted netlist | `final.v` | finish stage |
+| SPEF | `final.spef` | finish stage |
+| SDC of mode func and mode shift | `weiser_cte_func.sdc`, `weiser_cte_shift.sdc` | `make views` (`scripts/write_mode_sdc.tcl`) |
+
+doc/integration.rst gives the pin edges and layers, the M7 reservation, power, clock, reset and the scan protocol.
 
 ## Use
 
@@ -77,12 +90,13 @@ with pytest and docutils, and the `signoff` command, which is the project's sign
 | --- | --- |
 | `make test` | the test command of CI: model tests, `signoff --only lock,design,bench,coverage,mutants`, the four-state simulation, the flow through placement, the floorplan check and `signoff --early` on the placed database |
 | `make finish` | RTL to GDS and the hand-off views in `build/flow` (synth, floorplan, pdn, place, cts, grt, route, eco, trim, finish); the eco stage runs rounds of extraction and repair on the routed database, each routing every signal net again on the kept guides, until a round finds nothing to repair or `ECO_ROUNDS` (one) have run; the trim stage then changes cell flavours only (no cell moves, no wire changes) for late port registers, setup and hold margin |
-| `make signoff` | `make finish`, the full `signoff run`, and the own checks (clock report of insertion delay and skew at ss, tt and ff, scan shift through every chain, four-state simulation, floorplan check on the final database); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. A clean build with one ECO round took 254 minutes on 8 threads in R08 (125 to the routed database, 101 for the ECO round, 28 for finish, sign-off and the own checks; each detailed route peaks at about 34 GB); the trim stage adds about 6 minutes (R09); start it in the background |
-| `make picture` | the layout picture of the placed database |
+| `make views` | `make finish`, then the SDC of modes func and shift from the final database |
+| `make signoff` | `make views`, the full `signoff run`, and the own checks: clock report at SS, TT and FF (fails on a port register over 30 ps from the mean arrival), leaf loop slack (fails below zero), scan shift through every chain, four-state simulation, floorplan check on the final database, and the checks of the abstract LEF, the Liberty models and the hand-off netlist; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. R10 took 141 minutes to the routed database (synthesis 1, placement 8, tree 9, global route 22, detailed route 100), 100 for the ECO round, 4 for the trim, 7 for finish and about 25 for sign-off and the own checks on 8 threads; each detailed route peaks at about 34 GB. Start it in the background |
+| `make picture` | the layout picture of the final database (`runs/layout.png`) |
 | `python3 tests/gen_cases.py` | regenerates the bench vectors in `tests/cases/` from the reference model |
 
-`.ci/run` installs what it needs and calls `make test`; from a clean clone with an empty HOME its last run passed in
-585 s on the 15-core build machine (commit f346b4f), and its placement repeats the flow's figures exactly. A stage runs
+`.ci/run` installs what it needs and calls `make test`; from a clean clone with an empty HOME it passed in 891 s at
+commit 82dd464, run at low priority beside a flow run on the 15-core build machine. A stage runs
 again only when the content of its inputs changes. `THREADS` (default 8) pins the thread count. `build/`
 may be a link to a cache folder.
 
@@ -93,10 +107,10 @@ may be a link to a cache folder.
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them in order |
 | `sim/` | simulation models of the two SRAM macros and of the kit's clock gate |
 | `model/` | bit-exact Python reference model |
-| `tb/`, `tests/` | self-checking testbench, vector generator and vectors, model tests, four-state testbench |
+| `tb/`, `tests/` | self-checking testbench, vector generator and vectors, model tests, counter wrap testbench, four-state testbench |
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and their settings (`flow/config.mk`) |
 | `scripts/` | own checks, table generator and picture |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table of runs and a record of each run that decided something |
