@@ -95,8 +95,8 @@ with pytest and docutils, and the `signoff` command, which is the project's sign
 | `make picture` | the layout picture of the final database (`runs/layout.png`) |
 | `python3 tests/gen_cases.py` | regenerates the bench vectors in `tests/cases/` from the reference model |
 
-`.ci/run` installs what it needs and calls `make test`; from a clean clone with an empty HOME it passed in 891 s at
-commit 82dd464, run at low priority beside a flow run on the 15-core build machine. A stage runs
+`.ci/run` installs what it needs and calls `make test`; from a clean clone with an empty HOME it passed in 801 s at
+commit 566525f on the 15-core build machine. A stage runs
 again only when the content of its inputs changes. `THREADS` (default 8) pins the thread count. `build/`
 may be a link to a cache folder.
 
