@@ -4,16 +4,21 @@
 
 module cte_booth_multiply #(
     parameter int MULTIPLICAND_WIDTH = 32,
-    parameter int PRODUCT_WIDTH      = 48
+    parameter int PRODUCT_WIDTH      = 48,
+    parameter int SPLIT              = PRODUCT_WIDTH
 ) (
     input  logic [MULTIPLICAND_WIDTH-1:0] multiplicand,
-    input  logic [15:0]                   multiplier,
+    input  logic [23:0]                   select_low,
+    input  logic [23:0]                   select_high,
     output logic [PRODUCT_WIDTH-1:0]      sum_row,
     output logic [PRODUCT_WIDTH-1:0]      carry_row
 );
 
-    // Both operands are two's complement. The product is exact modulo
-    // 2^PRODUCT_WIDTH, and the caller adds the two rows.
+    // Both operands are two's complement, the multiplier given by its digit
+    // selects (cte_booth_encode). The product is exact modulo
+    // 2^PRODUCT_WIDTH, and the caller adds the two rows. Partial product bits
+    // under SPLIT take select_low and the rest select_high, so a caller can
+    // give each half of a wide multiplier its own copy of the selects.
 
     localparam int W = PRODUCT_WIDTH;
 
@@ -35,26 +40,25 @@ module cte_booth_multiply #(
         row[8] = '0;
 
         for (int digit = 0; digit < 8; digit++) begin
-            logic         high;
-            logic         middle;
-            logic         low;
-            logic         negative;
-            logic         one;
-            logic         two;
+            logic [W-1:0] negative;
+            logic [W-1:0] one;
+            logic [W-1:0] two;
             logic [W-1:0] magnitude;
 
-            high     = multiplier[2 * digit + 1];
-            middle   = multiplier[2 * digit];
-            low      = (digit == 0) ? 1'b0 : multiplier[2 * digit - 1];
-            negative = high & ~(middle & low);
-            one      = middle ^ low;
-            two      = (high & ~middle & ~low) | (~high & middle & low);
+            for (int bit_index = 0; bit_index < W; bit_index++) begin
+                logic [2:0] digit_select;
 
-            magnitude  = ({W{one}} & single) | ({W{two}} & double);
-            row[digit] = (magnitude ^ {W{negative}}) << (2 * digit);
+                digit_select        = (bit_index < SPLIT) ? select_low[3 * digit +: 3] : select_high[3 * digit +: 3];
+                negative[bit_index] = digit_select[2];
+                two[bit_index]      = digit_select[1];
+                one[bit_index]      = digit_select[0];
+            end
+
+            magnitude  = (one & single) | (two & double);
+            row[digit] = (magnitude ^ negative) << (2 * digit);
 
             // Negation completes with a one at the digit weight
-            row[8][2 * digit] = negative;
+            row[8][2 * digit] = select_low[3 * digit + 2];
         end
     end
 

@@ -325,7 +325,11 @@ module cte_filter (
     logic [3:0]   request_shift;
     logic [3:0]   request_entry;
     logic [1:0]   request_word;
-    logic [168:0] request_fetch;
+    logic [3:0]   pick_entry;
+    logic [1:0]   pick_word;
+    logic [63:0]  request_pick [2];
+    logic [15:0]  request_shift_pick;
+    logic [1:0]   request_queue_read;
 
     logic         replay_valid;
     logic         replay_write;
@@ -497,15 +501,42 @@ module cte_filter (
         request_shift   <= next_shift;
 
         // Queue position of a leaf word, read while the macro works
-        if (replay_valid) begin
-            request_entry <= replay_entry;
-            request_word  <= replay_word;
-        end
-        else begin
-            request_entry <= queue_issue;
-            request_word  <= leaf_word;
-        end
+        request_entry <= pick_entry;
+        request_word  <= pick_word;
     end
+
+    always_comb begin
+        pick_entry = replay_valid ? replay_entry : queue_issue;
+        pick_word  = replay_valid ? replay_word : leaf_word;
+    end
+
+    // The queue read takes its selects decoded one-hot, in a copy for each
+    // half of the word, so that no select drives more than 20 gates
+    for (genvar half = 0; half < 2; half++) begin : g_pick
+        cte_select_register #(
+            .WIDTH (64)
+        ) u_word (
+            .clk   (clk),
+            .next  (64'd1 << {pick_entry, pick_word}),
+            .value (request_pick[half])
+        );
+
+        cte_select_register #(
+            .WIDTH (1)
+        ) u_queue_read (
+            .clk   (clk),
+            .next  (next_address[7]),
+            .value (request_queue_read[half])
+        );
+    end
+
+    cte_select_register #(
+        .WIDTH (16)
+    ) u_shift_pick (
+        .clk   (clk),
+        .next  (16'd1 << pick_entry),
+        .value (request_shift_pick)
+    );
 
     // A claimed phase read takes the macro from the request register for one
     // cycle. The displaced request is replayed two cycles later.
@@ -637,19 +668,32 @@ module cte_filter (
         end
     end
 
+    logic [31:0]  queue_value;
+    logic [3:0]   queue_shift;
+
     // Leaf words and their shift are read from the queue while the macro
     // works on the request. The entry stays until its last word is done.
-    always_ff @(posedge clk) begin
-        macro_address <= request_address;
+    always_comb begin
+        queue_value = '0;
+        queue_shift = '0;
 
-        if (request_address[7]) begin
-            macro_value <= request_fetch[request_word * 32 +: 32];
-            macro_shift <= request_fetch[135:132];
+        for (int entry = 0; entry < 16; entry++) begin
+            for (int word = 0; word < 4; word++) begin
+                for (int bit_index = 0; bit_index < 32; bit_index++) begin
+                    queue_value[bit_index] = queue_value[bit_index]
+                                           | (request_pick[bit_index / 16][entry * 4 + word] & queue_entry[entry][word * 32 + bit_index]);
+                end
+            end
+
+            queue_shift = queue_shift | ({4{request_shift_pick[entry]}} & queue_entry[entry][135:132]);
         end
-        else begin
-            macro_value <= request_value;
-            macro_shift <= request_shift;
-        end
+    end
+
+    always_ff @(posedge clk) begin
+        macro_address      <= request_address;
+        macro_value[15:0]  <= request_queue_read[0] ? queue_value[15:0] : request_value[15:0];
+        macro_value[31:16] <= request_queue_read[1] ? queue_value[31:16] : request_value[31:16];
+        macro_shift        <= request_queue_read[0] ? queue_shift : request_shift;
     end
 
     always_ff @(posedge clk) begin
@@ -659,7 +703,6 @@ module cte_filter (
         update_address <= data_address;
     end
 
-    assign request_fetch   = queue_entry[request_entry];
     assign state_read_data = memory_data;
 
     always_comb begin

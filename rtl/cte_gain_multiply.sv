@@ -13,17 +13,24 @@ module cte_gain_multiply (
     // Stage 1: product rows
     // -----------------------------------------------------------------------
 
+    logic [23:0] gain_select;
     logic [47:0] sum_row;
     logic [47:0] carry_row;
     logic [47:0] sum_row_q;
     logic [47:0] carry_row_q;
+
+    cte_booth_encode u_encode (
+        .multiplier (gain),
+        .select     (gain_select)
+    );
 
     cte_booth_multiply #(
         .MULTIPLICAND_WIDTH (32),
         .PRODUCT_WIDTH      (48)
     ) u_multiply (
         .multiplicand (value),
-        .multiplier   (gain),
+        .select_low   (gain_select),
+        .select_high  (gain_select),
         .sum_row      (sum_row),
         .carry_row    (carry_row)
     );

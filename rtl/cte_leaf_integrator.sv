@@ -108,7 +108,7 @@ module cte_leaf_integrator (
     logic [47:0]  operand_sum [4];
     logic [31:0]  operand_increment [4];
     logic [4:0]   operand_count;
-    logic [9:0]   operand_shift_select;
+    logic [9:0]   operand_shift_select [4][2];
     logic [1:0]   operand_fold;
     logic [3:0]   operand_shift;
     logic [15:0]  operand_gain_freq;
@@ -209,7 +209,6 @@ module cte_leaf_integrator (
     always_ff @(posedge clk) begin
         operand_leaf         <= lookup_leaf;
         operand_count        <= cfg_leaf_count[lookup_leaf * 5 +: 5];
-        operand_shift_select <= leaf_shift_select[lookup_leaf];
         operand_fold         <= leaf_fold[lookup_leaf];
         operand_shift        <= cfg_leaf_shift[lookup_leaf * 4 +: 4];
         operand_gain_freq    <= cfg_leaf_gain_freq[lookup_leaf * 16 +: 16];
@@ -219,6 +218,20 @@ module cte_leaf_integrator (
         for (int quantity = 0; quantity < 4; quantity++) begin
             operand_sum[quantity]       <= lookup_sums[quantity * 48 +: 48] & {48{lookup_keep}};
             operand_increment[quantity] <= port_data[quantity * 32 +: 32];
+        end
+    end
+
+    // One copy of the shift select for each half of each quantity, so no
+    // copy drives more than about 24 gates
+    for (genvar quantity = 0; quantity < 4; quantity++) begin : g_shift_select
+        for (genvar half = 0; half < 2; half++) begin : g_half
+            cte_select_register #(
+                .WIDTH (10)
+            ) u_copy (
+                .clk   (clk),
+                .next  (leaf_shift_select[lookup_leaf]),
+                .value (operand_shift_select[quantity][half])
+            );
         end
     end
 
@@ -321,7 +334,7 @@ module cte_leaf_integrator (
     logic [48:0]  closing_shifted [4];
     logic [3:0]   closing_leaf;
     logic [1:0]   closing_fold;
-    logic [4:0]   closing_count;
+    logic [23:0]  closing_select [4][2];
     logic [3:0]   closing_shift;
     logic [15:0]  closing_gain_freq;
     logic [15:0]  closing_gain_clock;
@@ -337,7 +350,10 @@ module cte_leaf_integrator (
             shifted_next[quantity] = '0;
 
             for (int amount = 0; amount < 10; amount++) begin
-                shifted_next[quantity] = shifted_next[quantity] | ({49{operand_shift_select[amount]}} & 49'(signed'(extended) >>> (amount + 3)));
+                logic [48:0] select;
+
+                select                 = {{25{operand_shift_select[quantity][1][amount]}}, {24{operand_shift_select[quantity][0][amount]}}};
+                shifted_next[quantity] = shifted_next[quantity] | (select & 49'(signed'(extended) >>> (amount + 3)));
             end
         end
     end
@@ -355,7 +371,6 @@ module cte_leaf_integrator (
         if (operand_close) begin
             closing_leaf       <= operand_leaf;
             closing_fold       <= operand_fold;
-            closing_count      <= operand_count;
             closing_shift      <= operand_shift;
             closing_gain_freq  <= operand_gain_freq;
             closing_gain_clock <= operand_gain_clock;
@@ -371,7 +386,8 @@ module cte_leaf_integrator (
     // Scaling (edges 3 and 4)
     // -----------------------------------------------------------------------
 
-    logic [14:0]  closing_scale;
+    logic [14:0]  operand_scale;
+    logic [23:0]  operand_select;
     logic [1:0]   closing_low_clear;
     logic         scaling_valid;
     logic [3:0]   scaling_leaf;
@@ -383,32 +399,53 @@ module cte_leaf_integrator (
     // Reciprocal of the subcarrier count, rounded, 16 fraction bits, with
     // 65536 and 32768 replaced by 16384 as the shift has been reduced
     always_comb begin
-        case (closing_count)
-            5'd3:    closing_scale = 15'd21845;
-            5'd5:    closing_scale = 15'd13107;
-            5'd6:    closing_scale = 15'd10923;
-            5'd7:    closing_scale = 15'd9362;
-            5'd8:    closing_scale = 15'd8192;
-            5'd9:    closing_scale = 15'd7282;
-            5'd10:   closing_scale = 15'd6554;
-            5'd11:   closing_scale = 15'd5958;
-            5'd12:   closing_scale = 15'd5461;
-            5'd13:   closing_scale = 15'd5041;
-            5'd14:   closing_scale = 15'd4681;
-            5'd15:   closing_scale = 15'd4369;
-            5'd16:   closing_scale = 15'd4096;
-            5'd0:    closing_scale = 15'd0;
-            default: closing_scale = 15'd16384;
+        case (operand_count)
+            5'd3:    operand_scale = 15'd21845;
+            5'd5:    operand_scale = 15'd13107;
+            5'd6:    operand_scale = 15'd10923;
+            5'd7:    operand_scale = 15'd9362;
+            5'd8:    operand_scale = 15'd8192;
+            5'd9:    operand_scale = 15'd7282;
+            5'd10:   operand_scale = 15'd6554;
+            5'd11:   operand_scale = 15'd5958;
+            5'd12:   operand_scale = 15'd5461;
+            5'd13:   operand_scale = 15'd5041;
+            5'd14:   operand_scale = 15'd4681;
+            5'd15:   operand_scale = 15'd4369;
+            5'd16:   operand_scale = 15'd4096;
+            5'd0:    operand_scale = 15'd0;
+            default: operand_scale = 15'd16384;
         endcase
 
         closing_low_clear = {closing_fold[1], closing_fold != 2'd0};
+    end
+
+    cte_booth_encode u_scale_encode (
+        .multiplier ({1'b0, operand_scale}),
+        .select     (operand_select)
+    );
+
+    // The scale is decoded and Booth coded ahead of the closing register,
+    // into a copy for each half of each multiplier. One shared select would
+    // drive over 150 gates at the head of the multiplier path.
+    for (genvar quantity = 0; quantity < 4; quantity++) begin : g_scale
+        for (genvar half = 0; half < 2; half++) begin : g_half
+            cte_select_register #(
+                .WIDTH (24)
+            ) u_copy (
+                .clk   (clk),
+                .next  (operand_close ? operand_select : closing_select[quantity][half]),
+                .value (closing_select[quantity][half])
+            );
+        end
     end
 
     cte_leaf_scale u_scale_phase (
         .clk          (clk),
         .shifted_sum  (closing_shifted[0]),
         .low_clear    (closing_low_clear),
-        .scale        (closing_scale),
+        .select_low   (closing_select[0][0]),
+        .select_high  (closing_select[0][1]),
         .mean         (close_phase)
     );
 
@@ -416,7 +453,8 @@ module cte_leaf_integrator (
         .clk          (clk),
         .shifted_sum  (closing_shifted[1]),
         .low_clear    (closing_low_clear),
-        .scale        (closing_scale),
+        .select_low   (closing_select[1][0]),
+        .select_high  (closing_select[1][1]),
         .mean         (close_timing)
     );
 
@@ -424,7 +462,8 @@ module cte_leaf_integrator (
         .clk          (clk),
         .shifted_sum  (closing_shifted[2]),
         .low_clear    (closing_low_clear),
-        .scale        (closing_scale),
+        .select_low   (closing_select[2][0]),
+        .select_high  (closing_select[2][1]),
         .mean         (close_error)
     );
 
@@ -432,7 +471,8 @@ module cte_leaf_integrator (
         .clk          (clk),
         .shifted_sum  (closing_shifted[3]),
         .low_clear    (closing_low_clear),
-        .scale        (closing_scale),
+        .select_low   (closing_select[3][0]),
+        .select_high  (closing_select[3][1]),
         .mean         (close_signal)
     );
 

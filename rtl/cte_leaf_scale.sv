@@ -6,12 +6,15 @@ module cte_leaf_scale (
     input  logic        clk,
     input  logic [48:0] shifted_sum,
     input  logic [1:0]  low_clear,
-    input  logic [14:0] scale,
+    input  logic [23:0] select_low,
+    input  logic [23:0] select_high,
     output logic [31:0] mean
 );
 
     // Both stages load every cycle. Their inputs only change at a window
-    // close, and the result is used only under the close valid bit.
+    // close, and the result is used only under the close valid bit. The
+    // scale comes as Booth digit selects, one copy for the low 20 bits of
+    // each partial product and one for the rest.
 
     // -----------------------------------------------------------------------
     // Stage 1: product rows
@@ -38,10 +41,12 @@ module cte_leaf_scale (
 
     cte_booth_multiply #(
         .MULTIPLICAND_WIDTH (38),
-        .PRODUCT_WIDTH      (54)
+        .PRODUCT_WIDTH      (54),
+        .SPLIT              (20)
     ) u_multiply (
         .multiplicand (multiplicand),
-        .multiplier   ({1'b0, scale}),
+        .select_low   (select_low),
+        .select_high  (select_high),
         .sum_row      (sum_row),
         .carry_row    (carry_row)
     );

@@ -3,6 +3,7 @@ rtl/cte_clock_gate.sv
 rtl/cte_sram_256x64.sv
 rtl/cte_sram_128x64.sv
 rtl/cte_skid_buffer.sv
+rtl/cte_select_register.sv
 rtl/cte_csa_tree.sv
 rtl/cte_ingest.sv
 rtl/cte_snapshot_buffer.sv
@@ -11,6 +12,7 @@ rtl/cte_tap_moments.sv
 rtl/cte_recip_table.sv
 rtl/cte_log_table.sv
 rtl/cte_normalizer.sv
+rtl/cte_booth_encode.sv
 rtl/cte_booth_multiply.sv
 rtl/cte_leaf_scale.sv
 rtl/cte_leaf_adder.sv
