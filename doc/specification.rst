@@ -255,7 +255,7 @@ cycle 0  close, forward and keep terms looked up per subcarrier from the
 cycle 1  the loop, forwarded sum or stored sum (one of them is zero) into a
          48-bit adder
 2        leaf sums written, a closing sum captured already shifted by the
-         window
+         window, the scale RN[n] captured as Booth digit selects
 3        scale multiply as Booth rows and a carry-save tree, registered as
          two rows
 4        54-bit add, 16 fraction bits dropped, saturation into ``close_*``
@@ -268,6 +268,19 @@ in each run. The integrator switches leaves from one record to the next
 without a bubble. The subcarrier counts 1 and 2 are folded into the window
 shift, so the scale factor fits 15 bits and the multiplier needs 8 Booth
 digits. Each leaf's sums sit behind their own clock gate.
+
+The scale is decoded from n and Booth coded in the operand stage, and the
+24 digit selects (negative, two and one for each digit) are captured at edge
+2 in eight copies, one for the low 20 bits and one for the rest of the
+partial products of each of the four multipliers. The window shift select
+is likewise held in eight copies, one for each half of each shifted sum.
+No select then drives more than about 24 gates. Until run R10 one decoded
+scale fed all four multipliers and drove over 150 gates through buffer
+trees, and the setup paths from ``closing_count`` through those trees to
+``sum_row_q`` were among the worst at sign-off, and their routed timing
+fell furthest from every estimate. The copies are registers of their own
+(``cte_select_register``), because synthesis would merge equal registers.
+The change moves no result by a cycle.
 
 A restart after a configuration copy is a registered pulse per leaf
 (``cfg_restart``) in the cycle after the copy. The integrator clears those
@@ -317,6 +330,16 @@ result only after the clear, and it takes the k of the subcarrier's leaf in
 the active map (the map's leaf field, even when the subcarrier is disabled)
 at that moment. ``count_updated`` pulses when a result with ``sc_update``
 high is taken.
+
+The leaf queue read of an update request (the entry and word of the leaf
+word, and its k) takes its selects one-hot, captured with the request in
+two copies of the 64 entry-and-word selects, one for each half of the word,
+and one copy of the 16 entry selects for k. The choice between the queue and
+the request's own value is held in two copies as well. No select of the
+read drives more than 21 gates. Until run R10 the 4-bit entry number fed a
+16:1 multiplexer of 132 bits, and the paths from ``request_entry`` to
+``macro_value`` were among the worst at sign-off. The change moves no
+result by a cycle.
 
 The port takes one request per cycle in the priority order below. At most
 four updates are in flight, and writes go ahead of reads, so a read never
@@ -802,8 +825,13 @@ a long one that needs setup. Port nets and port buffers
 are held, so the port paths keep the timing that the budgets were closed
 on. New and resized cells are legalized with every other cell locked, the
 nets whose pins changed or moved get new guides from an incremental global
-route, and the detailed router routes every signal net again on the guides.
-A round fails if the router ends with any violation. The rounds go on until
+route, and the detailed router routes again those nets and the signal nets
+of every cell within 1 um of a new or changed cell, on their guides
+(``ECO_REROUTE=local``). The other nets keep the wires on which the repair
+timed them. A pin beside a new cell can lose the access point of its old
+wire, which stops the router (DRT-1231), and the round then runs once more
+with every signal wire routed again (``ECO_REROUTE=all``). A round fails if
+the router ends with any violation. The rounds go on until
 one finds nothing to repair or ``ECO_ROUNDS`` have run. With
 ``ECO_REPAIR_ONLY=1`` a round stops after the repair and writes the
 estimated timing, so that a repair can be judged before the route.
