@@ -734,19 +734,57 @@ leaves      all 16 subcarriers on one leaf for two windows, then 16
 ==========  ======================================================================
 
 The upper half of a status counter is reached only after 65,536 events. A
-second testbench (``tests/counter_wrap_tb.sv``) covers it for counter 1 in
-one run of about 2.1 million cycles, listed below. It is run by the coverage
-and mutants checks as an extra bench, and the mutants check tries it only
-on mutants that every run above has passed.
+second testbench (``tests/counter_wrap_tb.sv``) takes all seven counters past
+that point with real events at the ports, and no counter is preloaded. The
+slowest sources set the length. Counters 1 to 3 see 16 subcarriers per
+512-cycle set, and counters 4 and 6 see at most one window close per 32
+records, so each needs about 2.1 million cycles. The five runs take about 8.6
+million cycles in all, which Verilator simulates in about 30 s on idle cores.
+Each run reads every counter with READ_STATUS one event short of the wrap, at
+the wrap and after it, and compares the whole answer exactly with the events
+sent. The read at the wrap is needed to catch a carry that comes one event
+late, because the count is right again from the next event on. The bench is
+run by the coverage and mutants checks as an extra bench, and the mutants
+check tries it only on mutants that every run above has passed. An extra
+bench counts for the coverage and mutants checks, but not in a release run
+(``signoff run --release``).
 
-================  ============================================================
-Run               Content
-================  ============================================================
-``+sets=4097``    4,097 sets of 16 well-formed packets with energy in both
-                  columns. READ_STATUS of counter 1 must return exactly
-                  65,520 after 4,095 sets and 65,552 after the last, and
-                  counters 0, 2 and 3 must read zero.
-================  ============================================================
+The runs are listed below with the values that READ_STATUS must return, in
+the order read. Every counter not named for a run must read 0.
+
+==================  ======================================  ==============================
+Run                 Content                                 Counter values
+==================  ======================================  ==============================
+``+test=records``   65,536 records with every subcarrier    0: 65,535, 65,536,
+                    disabled, then 16 leaves of one         2,162,703, 2,162,704,
+                    subcarrier each at w = 5 with reports   2,166,275
+                    enabled and ``rpt_tready`` low, the
+                    queue drained before each read except   4: 65,494, 65,494, 65,535,
+                    the third and fourth of counter 4       65,536, 65,552
+
+                                                            6: 65,535, 65,536, 65,635
+``+test=updated``   4,095 sets of 16 well-formed packets    1: 65,535, 65,536, 65,552
+                    with energy in both columns, then sets
+                    of 15, 1 and 16 such packets            2: 1, 16, 16
+``+test=invalid``   4,095 sets without a well-formed        2: 65,535, 65,536, 65,552
+                    packet, alternately one 1-beat packet
+                    and 16 packets of 17 beats, then sets   1: 1, 16, 16
+                    of 1, 15 and 0 well-formed packets
+``+test=zero``      as ``updated``, with the xy and yy      3: 65,535, 65,536, 65,552
+                    filters zero
+                                                            2: 1, 16, 16
+``+test=rejects``   65,552 rejected packets of seven        5: 65,535, 65,536, 65,552
+                    forms (error codes 1 to 3), each NACK
+                    checked
+==================  ======================================  ==============================
+
+Counter 4 is checked against the window closes less the leaf reports that
+left ``rpt_`` ahead of the answer. With ``rpt_tready`` held low the block
+keeps 41 reports and drops the rest. The words that a full queue leaves free
+still let two READ_STATUS execute, so counter 4 is read at its wrap with the
+queue full. The bench takes the number of kept reports from the first drain
+and fails if the second fill keeps a different number. The number of
+``corr_valid`` cycles must equal the closes at every read.
 
 One fault remains out of the testbenches' reach. The chip enable of a
 snapshot bank stuck high (``u_snapshot.u_bank_b_lo.chip_enable``) only adds

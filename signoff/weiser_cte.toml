@@ -112,12 +112,13 @@ reason = "scan flops are swapped in and the eight chains stitched after placemen
 # Extra benches
 # ---------------------------------------------------------------------------
 
-# Status counter 1 through 65,552 snapshot updates (about 2.1 million cycles).
-# The mutants check tries it only on mutants that the design's runs miss.
+# All seven status counters past 65,536 on real events, one run for each
+# source of events (about 8.6 million cycles in all). The mutants check tries
+# it only on mutants that the design's runs miss.
 [[extra_bench]]
 top      = "counter_wrap_tb"
 files    = ["tests/counter_wrap_tb.sv"]
-plusargs = ["+sets=4097"]
+plusargs = ["+test=records", "+test=updated", "+test=invalid", "+test=zero", "+test=rejects"]
 
 # ---------------------------------------------------------------------------
 # Power
