@@ -280,7 +280,15 @@ trees, and the setup paths from ``closing_count`` through those trees to
 ``sum_row_q`` were among the worst at sign-off, and their routed timing
 fell furthest from every estimate. The copies are registers of their own
 (``cte_select_register``), because synthesis would merge equal registers.
-The change moves no result by a cycle.
+
+The lookup selects of cycle 0 are built the same way. Each 24 bits of the
+192 sum bits take the target (one-hot leaf), forward and keep selects from
+a copy of their own (``cte_lookup_slice``, eight in all), fed by a copy of
+the port register's index, so the 16:1 sum read and the gates in front of
+the operand and forward registers see no select of more than 24 loads. In
+run R11 the 192-load keep select alone set 19 of the 20 worst routed paths,
+30 ps under the global route estimate. Neither change moves a result by a
+cycle.
 
 A restart after a configuration copy is a registered pulse per leaf
 (``cfg_restart``) in the cycle after the copy. The integrator clears those

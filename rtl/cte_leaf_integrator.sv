@@ -47,6 +47,7 @@ module cte_leaf_integrator (
 
     logic         port_valid;
     logic [3:0]   port_index;
+    logic [3:0]   slice_index [8];
     logic [127:0] port_data;
 
     always_ff @(posedge clk) begin
@@ -70,6 +71,17 @@ module cte_leaf_integrator (
     always_ff @(posedge clk) begin
         port_index <= rec_tuser;
         port_data  <= rec_tdata;
+    end
+
+    // A copy of the index for each slice of the sum lookup
+    for (genvar slice = 0; slice < 8; slice++) begin : g_index
+        cte_select_register #(
+            .WIDTH (4)
+        ) u_copy (
+            .clk   (clk),
+            .next  (rec_tuser),
+            .value (slice_index[slice])
+        );
     end
 
     assign round_boundary = port_valid & (port_index == 4'd15);
@@ -97,8 +109,9 @@ module cte_leaf_integrator (
     logic [3:0]   lookup_leaf;
     logic [15:0]  round_step;
     logic         lookup_close;
-    logic         lookup_forward;
-    logic         lookup_keep;
+    logic [15:0]  slice_target [8];
+    logic [7:0]   slice_forward;
+    logic [7:0]   slice_keep;
     logic [191:0] lookup_sums;
 
     logic         operand_add;
@@ -158,13 +171,32 @@ module cte_leaf_integrator (
         lookup_target  = port_valid ? subcarrier_target[port_index] : 16'd0;
         lookup_leaf    = cfg_map_leaf[port_index * 4 +: 4];
         lookup_close   = port_valid & subcarrier_close[port_index];
-        lookup_forward = port_valid & subcarrier_forward[port_index];
-        lookup_keep    = port_valid & subcarrier_keep[port_index];
         round_step     = cfg_map_last[port_index] ? lookup_target : 16'd0;
+    end
 
-        lookup_sums = '0;
-        for (int leaf = 0; leaf < 16; leaf++) begin
-            lookup_sums = lookup_sums | (sum_table[leaf] & {192{lookup_target[leaf]}});
+    // The target, forward and keep selects of each 24 bits of the sums come
+    // from a copy of their own. One copy drove 192 gates, and the routed
+    // delay to its far loads was 30 ps over every estimate (run R11).
+    for (genvar slice = 0; slice < 8; slice++) begin : g_lookup
+        cte_lookup_slice u_select (
+            .port_valid         (port_valid),
+            .port_index         (slice_index[slice]),
+            .reset_logic        (reset_logic),
+            .cfg_map_enable     (cfg_map_enable),
+            .cfg_map_leaf       (cfg_map_leaf),
+            .subcarrier_forward (subcarrier_forward),
+            .subcarrier_keep    (subcarrier_keep),
+            .target             (slice_target[slice]),
+            .forward            (slice_forward[slice]),
+            .keep               (slice_keep[slice])
+        );
+
+        always_comb begin
+            lookup_sums[slice * 24 +: 24] = '0;
+            for (int leaf = 0; leaf < 16; leaf++) begin
+                lookup_sums[slice * 24 +: 24] = lookup_sums[slice * 24 +: 24]
+                                              | (sum_table[leaf][slice * 24 +: 24] & {24{slice_target[slice][leaf]}});
+            end
         end
     end
 
@@ -216,7 +248,8 @@ module cte_leaf_integrator (
         operand_report       <= cfg_leaf_report[lookup_leaf];
 
         for (int quantity = 0; quantity < 4; quantity++) begin
-            operand_sum[quantity]       <= lookup_sums[quantity * 48 +: 48] & {48{lookup_keep}};
+            operand_sum[quantity]       <= lookup_sums[quantity * 48 +: 48]
+                                         & {{24{slice_keep[2 * quantity + 1]}}, {24{slice_keep[2 * quantity]}}};
             operand_increment[quantity] <= port_data[quantity * 32 +: 32];
         end
     end
@@ -291,7 +324,8 @@ module cte_leaf_integrator (
     // while the adder is still busy. The same AND clears it in reset.
     always_ff @(posedge clk) begin
         for (int quantity = 0; quantity < 4; quantity++) begin
-            forward_sum[quantity] <= add_result[quantity] & {48{lookup_forward & ~reset_logic}};
+            forward_sum[quantity] <= add_result[quantity]
+                                   & {{24{slice_forward[2 * quantity + 1]}}, {24{slice_forward[2 * quantity]}}};
         end
     end
 

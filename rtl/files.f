@@ -16,6 +16,7 @@ rtl/cte_booth_encode.sv
 rtl/cte_booth_multiply.sv
 rtl/cte_leaf_scale.sv
 rtl/cte_leaf_adder.sv
+rtl/cte_lookup_slice.sv
 rtl/cte_leaf_integrator.sv
 rtl/cte_filter_update.sv
 rtl/cte_gain_multiply.sv
