@@ -37,16 +37,6 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
 
 # ---------------------------------------------------------------------------
-# Mode
-# ---------------------------------------------------------------------------
-
-# The flow leaves scan_en free so that shift paths get hold repair
-if {![info exists cte_scan_free] || !$cte_scan_free} {
-    # Scan shift is off in the functional mode and on in the shift mode
-    set_case_analysis [dict get {func 0 shift 1} $cte_mode] [get_ports scan_en]
-}
-
-# ---------------------------------------------------------------------------
 # Port drivers and loads
 # ---------------------------------------------------------------------------
 
@@ -57,11 +47,55 @@ if {![info exists cte_ideal_drivers] || !$cte_ideal_drivers} {
 set_load 4 [all_outputs]
 
 # ---------------------------------------------------------------------------
+# Mean clock arrival
+# ---------------------------------------------------------------------------
+
+# In shift, scan_en holds every clock gate open, but OpenSTA passes no edge
+# through an ICG whose SE is held at 1, so the registers behind the gates
+# would drop out of the mean. The shift mean is taken before the mode is set.
+source /opt/signoff/sdc.tcl
+set shift_mean {}
+if {$cte_mode eq "shift"} {
+    lassign [::clock_arrival::measure clk] - shift_registers shift_mean
+}
+
+# ---------------------------------------------------------------------------
+# Mode
+# ---------------------------------------------------------------------------
+
+# The flow leaves scan_en free so that shift paths get hold repair
+if {![info exists cte_scan_free] || !$cte_scan_free} {
+    # Scan shift is off in the functional mode and on in the shift mode
+    set_case_analysis [dict get {func 0 shift 1} $cte_mode] [get_ports scan_en]
+}
+
+# ---------------------------------------------------------------------------
 # Interfaces, budgets from the mean clock arrival
 # ---------------------------------------------------------------------------
 
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# In shift the reference is the register nearest the mean of every
+# register, among those that the clock reaches with scan_en at 1
+if {[dict size $shift_mean]} {
+    sta::worst_slack_cmd max
+    set macros [::clock_arrival::macros]
+    set nearest {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {[[[$pin instance] cell] name] in $macros || ![dict exists $rising clk]} {
+            continue
+        }
+        set offset 0.0
+        dict for {corner time} [dict get $rising clk] {
+            set offset [expr {max($offset, abs($time - [dict get $shift_mean $corner]))}]
+        }
+        if {![llength $nearest] || $offset < [lindex $nearest 0]} {
+            set nearest [list $offset $pin]
+        }
+    }
+    set outside [list -clock clk -reference_pin [lindex $nearest 1]]
+} else {
+    set outside [at_mean_arrival clk]
+}
 
 proc set_port_budget {pattern budget} {
     global outside

@@ -63,6 +63,17 @@ set drivers [regexp -all -line {^set_driving_cell -lib_cell BUFx4_ASAP7_75t_R } 
 set loads [regexp -all -line {^set_load -pin_load 4.0000 } $text]
 set reference [lsort -unique [regexp -all -inline {reference_pin \[get_pins \{[^\}]+\}\]} $text]]
 lassign [::clock_arrival::measure clk] - sinks means
+# In shift the SDC takes its mean before scan_en is held (shift_mean), over
+# the registers behind the clock gates too
+if {$mode eq "shift"} {
+    if {![info exists ::shift_mean] || ![dict size $::shift_mean]} {
+        error "write_mode_sdc: the shift constraints hold no mean arrival"
+    }
+    set reached [dict size $sinks]
+    set means $::shift_mean
+    set sinks $::shift_registers
+    puts "write_mode_sdc: shift, the clock reaches $reached registers with scan_en at 1"
+}
 set means [lmap corner {ss ff} {format "%s %.1f ps" $corner [sta::time_sta_ui [dict get $means $corner]]}]
 puts "write_mode_sdc: $mode, clk period $written_period ps, scan_en held at $written_case,\
     $drivers driven inputs, $loads loaded outputs"
