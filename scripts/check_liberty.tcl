@@ -227,13 +227,15 @@ if {$failures} {
 }
 
 # The budgets count from the mean clock arrival inside the block, which the
-# model does not carry, so the midpoint of its two clock tree paths stands
-# in for it. With an ideal clock OpenSTA takes the earliest path out of the
-# setup arcs and the latest out of the hold and clock-to-output arcs, so
-# each budget is widened by half the spread to count from the midpoint.
-# The estimate is coarse. Taken at the earliest path instead, FF hold on
-# rec_tvalid reads -0.3 ps.
+# model does not carry. With an ideal clock OpenSTA takes the earliest path
+# out of the setup arcs and the latest out of the hold and clock-to-output
+# arcs. The midpoint of the two clock tree paths stands in for the mean, so
+# each budget is widened by half their spread. The check is repeated with no
+# widening (reference "earliest"), where the budgets count from the path
+# that OpenSTA takes for each arc, the earliest for setup, as a top that
+# reads the model without correction would count them.
 set half_spread [expr {([dict get $latency max] - [dict get $latency min]) / 2}]
+set references [list midpoint $half_spread earliest 0.0]
 
 # ---------------------------------------------------------------------------
 # Interface timing
@@ -245,33 +247,6 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
 set_load $load_ff [all_outputs]
-
-set groups {}
-set unset {}
-dict for {bit direction} $bits {
-    set port [regsub {\[\d+\]$} $bit ""]
-    if {$port eq "clk" || $port in $unbudgeted} {
-        continue
-    }
-    set key [expr {$direction eq "input" ? "input_ns" : "output_ns"}]
-    set budget [port_budget $port $key]
-    if {![llength $budget]} {
-        lappend unset $bit
-        continue
-    }
-    lassign $budget low high
-    set group [lindex [split $port _] 0]_*
-    dict lappend groups [list $group $direction] $bit
-    if {$direction eq "input"} {
-        set_input_delay -clock clk -max [expr {$high + $half_spread}] [get_ports $bit]
-        set_input_delay -clock clk -min [expr {$low - $half_spread}] [get_ports $bit]
-    } else {
-        set_output_delay -clock clk -max [expr {$high + $half_spread}] [get_ports $bit]
-        set_output_delay -clock clk -min $low [get_ports $bit]
-    }
-}
-check {![llength $unset]} "every port but clk, [join $unbudgeted {, }] has a func budget\
-    ([llength $unset] without[expr {[llength $unset] ? ": [lrange $unset 0 3]" : ""}])"
 
 # Worst slack of each group and the count of its bits that have a check
 proc worst {pins delay} {
@@ -285,27 +260,57 @@ proc worst {pins delay} {
     list [format %.1f [sta::time_sta_ui [$first slack]]] [get_full_name [$first pin]] [llength $ends]
 }
 
-foreach key [lsort [dict keys $groups]] {
-    lassign $key group direction
-    set members [dict get $groups $key]
-    set budget [port_budget [regsub {\[\d+\]$} [lindex $members 0] ""] \
-        [expr {$direction eq "input" ? "input_ns" : "output_ns"}]]
-    if {$direction eq "input"} {
-        set pins [get_pins [lmap bit $members {format "block/%s" $bit}]]
-        lassign [worst $pins max] slack where count
-        check {$count == [llength $members] && $slack ne "" && $slack >= 0} \
-            "$group inputs setup: $count of [llength $members] bits checked, worst slack $slack ps at $where\
-            (budget [lindex $budget 1] ps)"
-        lassign [worst $pins min] slack where count
-        check {$count == [llength $members] && $slack ne "" && $slack >= 0} \
-            "$group inputs hold: $count of [llength $members] bits checked, worst slack $slack ps at $where\
-            (budget [lindex $budget 0] ps)"
-    } else {
-        set ports [get_ports $members]
-        lassign [worst $ports max] slack where count
-        check {$count == [llength $members] && $slack ne "" && $slack >= 0} \
-            "$group outputs clock to output: $count of [llength $members] bits checked, worst slack $slack ps\
-            at $where (budget [lindex $budget 1] ps, $load_ff fF)"
+foreach {reference widening} $references {
+    set groups {}
+    set unset {}
+    dict for {bit direction} $bits {
+        set port [regsub {\[\d+\]$} $bit ""]
+        if {$port eq "clk" || $port in $unbudgeted} {
+            continue
+        }
+        set key [expr {$direction eq "input" ? "input_ns" : "output_ns"}]
+        set budget [port_budget $port $key]
+        if {![llength $budget]} {
+            lappend unset $bit
+            continue
+        }
+        lassign $budget low high
+        set group [lindex [split $port _] 0]_*
+        dict lappend groups [list $group $direction] $bit
+        if {$direction eq "input"} {
+            set_input_delay -clock clk -max [expr {$high + $widening}] [get_ports $bit]
+            set_input_delay -clock clk -min [expr {$low - $widening}] [get_ports $bit]
+        } else {
+            set_output_delay -clock clk -max [expr {$high + $widening}] [get_ports $bit]
+            set_output_delay -clock clk -min $low [get_ports $bit]
+        }
+    }
+    check {![llength $unset]} "every port but clk, [join $unbudgeted {, }] has a func budget\
+        ([llength $unset] without[expr {[llength $unset] ? ": [lrange $unset 0 3]" : ""}])"
+
+    puts "budgets from the $reference clock arrival, widened by [format %.1f $widening] ps"
+    foreach key [lsort [dict keys $groups]] {
+        lassign $key group direction
+        set members [dict get $groups $key]
+        set budget [port_budget [regsub {\[\d+\]$} [lindex $members 0] ""] \
+            [expr {$direction eq "input" ? "input_ns" : "output_ns"}]]
+        if {$direction eq "input"} {
+            set pins [get_pins [lmap bit $members {format "block/%s" $bit}]]
+            lassign [worst $pins max] slack where count
+            check {$count == [llength $members] && $slack ne "" && $slack >= 0} \
+                "$reference: $group inputs setup: $count of [llength $members] bits checked, worst slack $slack ps at $where\
+                (budget [lindex $budget 1] ps)"
+            lassign [worst $pins min] slack where count
+            check {$count == [llength $members] && $slack ne "" && $slack >= 0} \
+                "$reference: $group inputs hold: $count of [llength $members] bits checked, worst slack $slack ps at $where\
+                (budget [lindex $budget 0] ps)"
+        } else {
+            set ports [get_ports $members]
+            lassign [worst $ports max] slack where count
+            check {$count == [llength $members] && $slack ne "" && $slack >= 0} \
+                "$reference: $group outputs clock to output: $count of [llength $members] bits checked, worst slack $slack ps\
+                at $where (budget [lindex $budget 1] ps, $load_ff fF)"
+        }
     }
 }
 
