@@ -54,6 +54,16 @@ R10    8a6d3d2    ECO repaired  30.2      0.0        12.0      -         -      
 R10    8a6d3d2    ECO (RCX)     -25.1     -264.3     3.4       -         0       17,236    72.0        89,054
 R10    8a6d3d2    trim (RCX)    25.0      0.0        6.8       -         -       17,236    72.1        89,054
 R10    release    sign-off      25.0      0.0        6.8       -         0       17,236    72.1        89,054
+R11    3451707    place         -70.4     -12,558.6  -11.9     -         -       16,215    18.5        80,846
+R11    3451707    cts           -1.7      -2.1       9.8       -         -       17,110    33.0        87,682
+R11    3451707    global route  0.4       0.0        5.7       0         -       17,171    56.9        88,376
+R11    3451707    detail (RCX)  -30.8     -437.8     -0.7      -         0       17,171    68.6        88,376
+R12    13df29d    place         -107.3    -18,030.1  -11.9     -         -       16,280    90.0        80,449
+R12    13df29d    cts           -0.5      -0.5       9.8       -         -       17,165    65.7        87,121
+R12    13df29d    global route  7.8       0.0        4.9       0         -       17,251    58.9        88,261
+R13    bc19626    place         -72.4     -6,511.0   -11.3     -         -       16,572    81.0        84,969
+R13    bc19626    cts           0.2       0.0        6.8       -         -       17,440    51.3        91,809
+R13    bc19626    global route  6.0       0.0        -0.9      0         -       17,480    57.1        92,296
 =====  =========  ============  ========  =========  =======  ========  ======  ========  ==========  =========
 
 R10 is ``make signoff`` in a fresh clone with an empty build folder:
