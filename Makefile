@@ -106,20 +106,32 @@ $(BUILD)/route.odb: $(BUILD)/grt.odb FORCE
 	$(call run_stage,route,$(FLOW_COMMON) flow/route.tcl $<,$(ROUTE_VARS),$(OPENROAD) flow/route.tcl)
 
 # Rounds of extraction (eco_extract.tcl) and repair with routing (eco.tcl), each on the last round's database, until a round finds nothing
-# to repair or ECO_ROUNDS have run; the last database becomes eco.odb
+# to repair or ECO_ROUNDS have run; the last database becomes eco.odb. A round routes the nets around its changes again, and when that
+# stops on a pin without access point (DRT-1231) it is run once more with every signal wire routed again.
 ECO = { rm -f $(BUILD)/eco.odb $(BUILD)/eco_round*.odb; in=$(BUILD)/route.odb; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	    echo "=== eco round $$round on $$in"; \
 	    ECO_DB_IN=$$in ECO_SPEF=$(BUILD)/eco_round$$round.spef $(OPENROAD) flow/eco_extract.tcl || exit 1; \
-	    ECO_ROUND=$$round ECO_DB_IN=$$in ECO_SPEF=$(BUILD)/eco_round$$round.spef \
-	        ECO_DB_OUT=$(BUILD)/eco_round$$round.odb $(OPENROAD) flow/eco.tcl || exit 1; \
+	    for reroute in local all; do \
+	        log=$(BUILD)/logs/eco_round$${round}_$$reroute.log; \
+	        ECO_REROUTE=$$reroute ECO_ROUND=$$round ECO_DB_IN=$$in ECO_SPEF=$(BUILD)/eco_round$$round.spef \
+	            ECO_DB_OUT=$(BUILD)/eco_round$$round.odb $(OPENROAD) flow/eco.tcl > $$log 2>&1; \
+	        status=$$?; \
+	        cat $$log; \
+	        [ $$status -eq 0 ] && break; \
+	        if [ $$reroute = local ] && grep -q 'DRT-1231' $$log; then \
+	            echo "=== eco round $$round: DRT-1231 on the local reroute, every signal wire is routed again"; \
+	        else \
+	            exit 1; \
+	        fi; \
+	    done; \
 	    [ -f $(BUILD)/eco_round$$round.odb ] || break; \
 	    in=$(BUILD)/eco_round$$round.odb; \
 	done; \
 	cp $$in $(BUILD)/eco.odb; }
 
 $(BUILD)/eco.odb: $(BUILD)/route.odb FORCE
-	$(call run_stage,eco,$(FLOW_COMMON) flow/clock_sinks.tcl flow/eco_extract.tcl flow/eco.tcl $<,$(ECO_VARS),$(ECO))
+	$(call run_stage,eco,$(FLOW_COMMON) flow/clock_sinks.tcl flow/eco_extract.tcl flow/eco.tcl flow/wire_rc.tcl $<,$(ECO_VARS),$(ECO))
 
 # Extraction of the ECO's database in a session of its own (eco_extract.tcl),
 # then the flavour trim on it (trim.tcl)

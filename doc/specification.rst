@@ -865,7 +865,11 @@ Early port registers get a clock buffer in front of the clock pin, and the
 tree buffers above late ones change to SLVT. Clock pins over
 ``ECO_CLOCK_SLEW_PS`` get a buffer beside them. Then ``repair_design``,
 ``repair_timing`` for setup and hold, and a delay buffer on the data pin of
-any hold endpoint that ``repair_timing`` leaves. The hold repair keeps the
+any hold endpoint that ``repair_timing`` leaves. The nets that the repair
+changes are timed on a Steiner estimate with the block's own extracted RC
+per routed um, vias included (``flow/wire_rc.tcl``, written by
+``scripts/fit_layer_rc.py`` from a routed extraction), and every other net
+on the extraction. The hold repair keeps the
 setup margin, because an endpoint can have a short path that needs hold and
 a long one that needs setup. Port nets and port buffers
 are held, so the port paths keep the timing that the budgets were closed

@@ -102,21 +102,19 @@ export ROUTE_ADJUSTMENTS = M2 0.6 M3 0.5 M4 0.35 M5 0.2 M6 0.2 M7 0.2
 export ROUTE_ITERATIONS = 64
 
 # ECO rounds on the routed and extracted database (flow/eco.tcl). Each
-# repairing round routes the block again in detail, on the old guides for
-# untouched nets, so the margins cover the change in wiring: setup and hold
-# at the worst corner in ps, and slew and capacitance in percent of the
-# cells' limits. A net that the repair changes is timed on a placement
-# estimate, which on R06's routed database read setup 19.8 ps better than
-# the extraction. From the repair's estimate to the routed and extracted
-# result setup fell 29.8 ps in R06, 29.7 ps in R07 and 29.0 ps in R08 (from
-# +30.1 to +1.1 ps), whatever the estimate of changed nets. The loss sits on
-# the nets that repair_design creates on the wide multiplier selects: their
-# estimate takes the kit's M4 resistance (20.3 ohm/um) and no via, while they
-# route on M2 and M3 with a via at each load and extract at about 52 ohm/um
-# (runs/r10_eco_correlation.rst). Until the estimate of changed nets uses
-# this block's own wire resistance, the setup margin stays at 30 ps, the
-# loss measured in three runs; the flavour trim below then adds setup
-# margin without routing again. The slew margin of 35%
+# repairing round routes again the nets around its changes, so the margins
+# cover the change in wiring: setup and hold at the worst corner in ps, and
+# slew and capacitance in percent of the cells' limits. A net that the
+# repair changes is timed on a Steiner estimate with this block's extracted
+# RC per routed um (flow/wire_rc.tcl). With the kit's M4 RC in its place,
+# setup fell about 29 ps from the repair's estimate to the routed extraction
+# in R06 to R08 and 55 ps in R10, on the select nets that repair_design
+# buffers (runs/r10_eco_correlation.rst). With flow/wire_rc.tcl the ECO
+# trial on R11's routed database fell 12.7 ps (+26.6 to +13.9 ps) and hold
+# at FF 5.3 ps (+14.3 to +9.0 ps) (runs/r11_eco_trial.rst). The setup
+# margin of 30 ps leaves the routed ECO that 12.7 ps gap and about 17 ps
+# above zero, from where the flavour trim below reaches the 25 ps that the
+# release needs at SS. The slew margin of 35%
 # makes repair_design buffer the wide select nets of the scale multipliers
 # (one BUFx10 drove 90 loads at 296 ps of slew, against the 320 ps limit,
 # and R07's worst path ran through it); on R06's routed database it buffered
@@ -126,7 +124,12 @@ export ROUTE_ITERATIONS = 64
 # split ended at -86.6 ps.
 export ECO_ROUNDS          = 1
 export ECO_SETUP_MARGIN_PS = 30
-export ECO_HOLD_MARGIN_PS  = 12
+# Hold at FF must end at least 10 ps positive, because a flat top times a
+# block's hold 4 to 6 ps worse than the block alone. R10's ECO repaired to
+# +12.0 ps and its route, the trim and the fill took that to +6.8 ps, so
+# the repair aims 6 ps higher. In the ECO trial it reached +14.3 ps, routed
+# to +9.0 ps, and the trim took it to +13.3 ps.
+export ECO_HOLD_MARGIN_PS  = 18
 export ECO_SLEW_MARGIN     = 35
 export ECO_MAX_FANOUT      = 0
 # Port registers clocked earlier than this before the mean flop arrival at
@@ -145,11 +148,15 @@ export ECO_CLOCK_SLEW_PS   = 55
 # cells on paths under TRIM_SETUP_MARGIN_PS of setup slack at SS change to
 # SLVT where TRIM_HOLD_ROOM_PS of hold slack is left through them; cells on
 # paths under TRIM_HOLD_MARGIN_PS of hold slack change to the next slower
-# flavour where TRIM_SETUP_ROOM_PS of setup slack is left through them
+# flavour where TRIM_SETUP_ROOM_PS of setup slack is left through them. The
+# setup margin is 5 ps over the release's 25 ps at SS (the ECO trial's trim
+# stopped exactly at its margin of then 20 ps), and the hold margin and
+# room keep hold at FF 3 ps above the 10 ps that a flat top needs, for the
+# final extraction after fill.
 export TRIM_PORT_SKEW_PS    = 28
-export TRIM_SETUP_MARGIN_PS = 20
-export TRIM_HOLD_ROOM_PS    = 10
-export TRIM_HOLD_MARGIN_PS  = 6
+export TRIM_SETUP_MARGIN_PS = 30
+export TRIM_HOLD_ROOM_PS    = 16
+export TRIM_HOLD_MARGIN_PS  = 13
 export TRIM_SETUP_ROOM_PS   = 40
 export FILL_CELLS      = $(foreach tag,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(tag) \
                            FILLER_ASAP7_75t_$(tag) DECAPx1_ASAP7_75t_$(tag) \

@@ -20,7 +20,10 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 # Every net gets a placement estimate first, because a net that the repair
 # changes is otherwise timed with no wire at all (EST-0027). The extraction
-# then replaces the estimate of every net it holds.
+# then replaces the estimate of every net it holds. The estimate takes this
+# block's extracted RC per routed um, vias included, in place of the kit's
+# M4, which timed R10's new select nets at a third of their resistance.
+source flow/wire_rc.tcl
 estimate_parasitics -placement
 foreach corner $corners {
     read_spef -corner $corner $::env(ECO_SPEF)
@@ -305,7 +308,18 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_M
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100
 # Hold buffers must leave the setup margin, or they land on setup-critical
 # paths that share an endpoint with a short one
+proc hold_cells {block} {
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+set hold_before [hold_cells $block]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin $::env(ECO_SETUP_MARGIN_PS)
+puts "eco $round: [expr {[hold_cells $block] - $hold_before}] cells named hold<n> added by the hold repair"
 
 # Hold endpoints that repair_timing left (RSZ-0064) get a delay buffer
 set delay_buffer BUFx2_ASAP7_75t_R
@@ -396,20 +410,79 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 
-# Every signal wire is routed again on the guides, because routing only the
-# touched nets stopped on DRT-1231 at pins of untouched ones
-set destroyed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
+# Only the touched nets and the nets of the cells beside a new or changed
+# cell are routed again, so that the rest keep the wires that the repair
+# timed on their extraction. A pin next to a new cell can lose the access
+# point that its old wire used (DRT-1231), which is why the neighbours'
+# nets go too. With ECO_REROUTE=all every signal wire is routed again.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "local"}]
+if {$reroute ni {local all}} {
+    error "eco: ECO_REROUTE must be local or all, not $reroute"
+}
+# Boxes of the new and changed cells, grown by 1 um and filed in bins of
+# 10 um
+set gap [expr {round(1.0 * $micron)}]
+set bin [expr {round(10.0 * $micron)}]
+set changed 0
+set bins [dict create]
+foreach inst [$block getInsts] {
+    set key inst:[$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $key] && [dict get $before $key] eq $now} {
         continue
     }
+    incr changed
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] - $gap}] [expr {[$box yMin] - $gap}] \
+                  [expr {[$box xMax] + $gap}] [expr {[$box yMax] + $gap}]]
+    lassign $area x0 y0 x1 y1
+    for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+        for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+            dict lappend bins $x,$y $area
+        }
+    }
+}
+
+set reroute_nets $touched
+if {$reroute eq "all"} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set reroute_nets [$net getName] $net
+        }
+    }
+} else {
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2 / $bin}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]
+        if {[[$inst getMaster] isBlock] || ![dict exists $bins $x,$y]} {
+            continue
+        }
+        foreach area [dict get $bins $x,$y] {
+            lassign $area x0 y0 x1 y1
+            if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+                    dict set reroute_nets [$net getName] $net
+                }
+            }
+            break
+        }
+    }
+}
+set destroyed 0
+dict for {name net} $reroute_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr destroyed
     }
 }
-puts "eco $round: [dict size $touched] nets touched; $destroyed signal wires destroyed"
+puts "eco $round: [dict size $touched] nets touched, $changed cells new or changed;\
+    $destroyed signal wires destroyed ($reroute)"
 
 set drc_report $reports/eco${round}_drc.rpt
 file delete -force $drc_report

@@ -58,6 +58,9 @@ R11    3451707    place         -70.4     -12,558.6  -11.9     -         -      
 R11    3451707    cts           -1.7      -2.1       9.8       -         -       17,110    33.0        87,682
 R11    3451707    global route  0.4       0.0        5.7       0         -       17,171    56.9        88,376
 R11    3451707    detail (RCX)  -30.8     -437.8     -0.7      -         0       17,171    68.6        88,376
+R11    trial      ECO repaired  26.6      0.0        14.3      -         -       17,703    68.7        95,432
+R11    trial      ECO (RCX)     13.9      0.0        9.0       -         0       17,703    68.0        95,432
+R11    trial      trim (RCX)    20.0      0.0        13.3      -         -       17,703    68.0        95,432
 R12    13df29d    place         -107.3    -18,030.1  -11.9     -         -       16,280    90.0        80,449
 R12    13df29d    cts           -0.5      -0.5       9.8       -         -       17,165    65.7        87,121
 R12    13df29d    global route  7.8       0.0        4.9       0         -       17,251    58.9        88,261
@@ -65,6 +68,13 @@ R13    bc19626    place         -72.4     -6,511.0   -11.3     -         -      
 R13    bc19626    cts           0.2       0.0        6.8       -         -       17,440    51.3        91,809
 R13    bc19626    global route  6.0       0.0        -0.9      0         -       17,480    57.1        92,296
 =====  =========  ============  ========  =========  =======  ========  ======  ========  ==========  =========
+
+R11 is release 1.0's commit built again to detailed route from an empty
+folder. Its "trial" rows are release 1.1's ECO and trim run by hand on
+R11's routed database with flow/eco.tcl, flow/trim.tcl and the settings of
+the commit that adds runs/r11_eco_trial.rst (the trim with a setup margin
+of 20 ps). R12 and R13 build the split select nets to global route on 6
+threads.
 
 R10 is ``make signoff`` in a fresh clone with an empty build folder:
 synthesis to detailed route at 10b1a02, whose first ECO round was stopped
