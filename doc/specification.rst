@@ -62,9 +62,13 @@ The plan is therefore restated at ``LANES = 2`` from the synthesized design.
 The block is planned at about 74,000 synthesized cells and about 86,000
 placed cells, which includes the clock tree and timing repair (about 4,000
 cells), hold buffers at the SRAM inputs (about 2,200) and hold buffers on
-scan shift paths (about 3,000). The requirements' 50,000 placed cells was an
-estimate made at ``LANES = 4`` before synthesis, and the locked ceiling of
-100,000 cells still applies. The measured counts are given in the README and
+scan shift paths (about 3,000). Release 1.1 adds the select copies of
+section 3 (78,264 synthesized cells at commit bc19626) and the hold margin
+for a flat top of section 9, whose buffers the ECO inserts (6,889 in the ECO
+trial on release 1.0's routed database), so the plan is about 79,000
+synthesized and about 96,000 placed cells. The requirements' 50,000 placed
+cells was an estimate made at ``LANES = 4`` before synthesis, and the locked
+ceiling of 100,000 cells still applies. The measured counts are given in the README and
 the run records.
 
 LANES = 2 was chosen for two reasons. The tap-moment datapath drops to 8,000
@@ -869,7 +873,10 @@ any hold endpoint that ``repair_timing`` leaves. The nets that the repair
 changes are timed on a Steiner estimate with the block's own extracted RC
 per routed um, vias included (``flow/wire_rc.tcl``, written by
 ``scripts/fit_layer_rc.py`` from a routed extraction), and every other net
-on the extraction. The hold repair keeps the
+on the extraction. Hold is repaired to ``ECO_HOLD_MARGIN_PS`` (18 ps) and
+trimmed to 13 ps, so that it ends at least 10 ps positive at FF, because a
+flat top times a block's hold 4 to 6 ps worse than the block alone. The
+hold repair keeps the
 setup margin, because an endpoint can have a short path that needs hold and
 a long one that needs setup. Port nets and port buffers
 are held, so the port paths keep the timing that the budgets were closed
