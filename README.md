@@ -37,9 +37,13 @@ built to sign-off:
 * The Liberty check also times the budgets with no widening (the model's earliest clock tree path).
 
 Open for release 1.1: the clean `make signoff` from an empty build at one commit, with setup at least +25 ps at SS,
-hold at least +10 ps at FF and global route and ECO each within 5 ps of their routed extractions. The estimate
-figures measured so far are in runs/runs.rst (R11 to R13). The lock check passes with the bench locked, and nothing
-is in a pending list.
+hold at least +10 ps at FF and global route and ECO each within 5 ps of their routed extractions. That run, R14, was
+started at commit eb77685, which holds every input of `make signoff` that has landed, and it had not ended when
+this README was written (runs/r14_release_run.rst). In the ECO trial on release 1.0's routed database the ECO's
+estimate fell 12.7 ps of setup and 5.3 ps of hold at FF to its routed extraction (release 1.0: 55 ps of setup), so
+the 5 ps target is not met there, and the trim took it to +20.0 ps at SS and +13.3 ps at FF
+(runs/r11_eco_trial.rst). The estimate figures measured so far are in runs/runs.rst (R11 to R13). The lock check
+passes with the bench locked, and nothing is in a pending list.
 
 The table lists the specification's targets against the figures measured on run R10 (runs/r10_clean_rebuild.rst),
 whose final database was built by synthesis to detailed route at commit 10b1a02 and by the ECO and every later stage
@@ -109,8 +113,8 @@ with pytest and docutils, and the `signoff` command, which is the project's sign
 
 DEVELOPERS.md describes the build folder, long runs and continuing a run that stopped, and the estimate studies.
 
-`.ci/run` installs what it needs and calls `make test`; from a clean clone with an empty HOME it passed in 801 s at
-commit 566525f on the 15-core build machine. A stage runs
+`.ci/run` installs what it needs and calls `make test`; from a clean clone with an empty HOME it passed in 1,036 s at
+commit eb77685 on the 15-core build machine, with another 8-thread flow run beside it. A stage runs
 again only when the content of its inputs changes. `THREADS` (default 8) pins the thread count. `build/`
 may be a link to a cache folder.
 
