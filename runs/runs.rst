@@ -67,6 +67,9 @@ R12    13df29d    global route  7.8       0.0        4.9       0         -      
 R13    bc19626    place         -72.4     -6,511.0   -11.3     -         -       16,572    81.0        84,969
 R13    bc19626    cts           0.2       0.0        6.8       -         -       17,440    51.3        91,809
 R13    bc19626    global route  6.0       0.0        -0.9      0         -       17,480    57.1        92,296
+R14    eb77685    place         -72.4     -6,511.0   -11.3     -         -       16,572    81.0        84,969
+R14    eb77685    cts           0.2       0.0        6.8       -         -       17,440    51.3        91,809
+R14    eb77685    global route  6.0       0.0        -0.9      0         -       17,480    57.1        92,296
 =====  =========  ============  ========  =========  =======  ========  ======  ========  ==========  =========
 
 R11 is release 1.0's commit built again to detailed route from an empty
@@ -74,7 +77,8 @@ folder. Its "trial" rows are release 1.1's ECO and trim run by hand on
 R11's routed database with flow/eco.tcl, flow/trim.tcl and the settings of
 the commit that adds runs/r11_eco_trial.rst (the trim with a setup margin
 of 20 ps). R12 and R13 build the split select nets to global route on 6
-threads.
+threads. R14 is release 1.1's ``make signoff`` from an empty build folder
+at eb77685, in progress (runs/r14_release_run.rst).
 
 R10 is ``make signoff`` in a fresh clone with an empty build folder:
 synthesis to detailed route at 10b1a02, whose first ECO round was stopped
