@@ -82,13 +82,13 @@ estimated and 80.1 ps extracted to its far load. The path nets, summed over
 the 20 paths by their fanout, with the wire delay to the load on the path
 and the delay of that load cell (ps and fF, extraction less estimate):
 
-=================  ====  =====  =====  ==========
-Net fanout         Nets  Cells  Wires  Load (fF)
-=================  ====  =====  =====  ==========
-1 to 3             218   -114.9 -6.5   -31.4
-4 to 15            39    35.4   4.3    10.6
-16 and more        20    171.9  513.7  -10.6
-=================  ====  =====  =====  ==========
+=================  ====  ======  =====  ==========
+Net fanout         Nets  Cells   Wires  Load (fF)
+=================  ====  ======  =====  ==========
+1 to 3             218   -114.9  -6.5   -31.4
+4 to 15            39    35.4    4.3    10.6
+16 and more        20    171.9   513.7  -10.6
+=================  ====  ======  =====  ==========
 
 The one wide net of each path carries 686 of the 713 ps lost.
 
@@ -151,17 +151,17 @@ used where it helps, by the ECO's estimate of the nets that it changes
 Both changes were built on the unchanged flow to global route, on 6 threads
 (R12 with the first, R13 with both):
 
-============  ===========  ========  =======  ==========  =========  ========
-Run           Stage        WNS (ps)  Hold FF  Leaf loop   Instances  Area um2
-============  ===========  ========  =======  ==========  =========  ========
-R11           global route 0.4       5.7      56.9        88,376     17,171
-R12 13df29d   place        -107.3    -11.9    90.0        80,449     16,280
-R12 13df29d   cts          -0.5      9.8      65.7        87,121     17,165
-R12 13df29d   global route 7.8       4.9      58.9        88,261     17,251
-R13 bc19626   place        -72.4     -11.3    81.0        84,969     16,572
-R13 bc19626   cts          0.2       6.8      51.3        91,809     17,440
-R13 bc19626   global route 6.0       -0.9     57.1        92,296     17,480
-============  ===========  ========  =======  ==========  =========  ========
+============  ============  ========  =======  ==========  =========  ========
+Run           Stage         WNS (ps)  Hold FF  Leaf loop   Instances  Area um2
+============  ============  ========  =======  ==========  =========  ========
+R11           global route  0.4       5.7      56.9        88,376     17,171
+R12 13df29d   place         -107.3    -11.9    90.0        80,449     16,280
+R12 13df29d   cts           -0.5      9.8      65.7        87,121     17,165
+R12 13df29d   global route  7.8       4.9      58.9        88,261     17,251
+R13 bc19626   place         -72.4     -11.3    81.0        84,969     16,572
+R13 bc19626   cts           0.2       6.8      51.3        91,809     17,440
+R13 bc19626   global route  6.0       -0.9     57.1        92,296     17,480
+============  ============  ========  =======  ==========  =========  ========
 
 The worst paths of R12 and R13 at global route run from ``close_phase`` to
 the filter's fast update (``u_fast_phase.step_q``) through nets of a few
