@@ -26,14 +26,15 @@ in 48 GB while both are in detailed routing. `make signoff SIGNOFF_FLAGS=--recor
 
 ## Studies
 
-Three scripts compare an estimate with the routed extraction. Each runs one step a session, with `BUILD` naming the
+These scripts compare an estimate with the routed extraction. Each runs one step a session, with `BUILD` naming the
 build folder and the flow settings of `flow/config.mk` in the environment:
 
 | script | compares | steps |
 | --- | --- | --- |
 | `scripts/route_correlation.tcl` | global route estimate (`grt.odb`) against the extraction of `route.odb` (`ROUTE_SPEF`) | `routed`, `estimate`, `tables` |
-| `scripts/eco_correlation.tcl` | the ECO repair's estimate against the extraction of its routed database | `repair`, `routed`, `rc`, `tables` |
-| `scripts/fit_layer_rc.py` | writes `flow/layer_rc.tcl` from a routed database and its extraction, and compares an estimate's SPEF with it by fanout | one |
+| `scripts/route_correlation.tcl` with `ROUTE_STUDY_KIND=eco` | the ECO's estimate, rebuilt on its routed database (`ECO_ODB`) from the extraction it read (`OLD_SPEF`) and a placement estimate of the nets it changed, joined by `scripts/filter_spef.py` into `ESTIMATE_SPEF`, against that database's extraction (`ROUTE_SPEF`) | `routed`, `estimate`, `tables` |
+| `scripts/eco_correlation.tcl` | the ECO repair's estimate against the extraction of its routed database (release 1.0's ECO) | `repair`, `routed`, `rc`, `tables` |
+| `scripts/fit_layer_rc.py` | writes `flow/wire_rc.tcl` from a routed database and its extraction, and compares an estimate's SPEF with it by fanout | one |
 
-`flow/layer_rc.tcl` is generated: after a change that moves the wiring of the block much, fit it again from the
+`flow/wire_rc.tcl` is generated: after a change that moves the wiring of the block much, fit it again from the
 new routed database and its extraction, and say in the commit which run it came from.
