@@ -70,6 +70,11 @@ R13    bc19626    global route  6.0       0.0        -0.9      0         -      
 R14    eb77685    place         -72.4     -6,511.0   -11.3     -         -       16,572    81.0        84,969
 R14    eb77685    cts           0.2       0.0        6.8       -         -       17,440    51.3        91,809
 R14    eb77685    global route  6.0       0.0        -0.9      0         -       17,480    57.1        92,296
+R14    eb77685    detail (RCX)  -8.6      -27.9      -7.5      -         0       17,480    78.0        92,296
+R14    eb77685    ECO repaired  24.0      0.0        18.0      -         -       18,143    78.0        101,005
+R14    eb77685    ECO (RCX)     10.2      0.0        2.0       -         0       18,143    68.4        101,005
+R14    eb77685    trim (RCX)    12.8      0.0        6.8       -         -       18,143    88.0        101,005
+R14    eb77685    sign-off      12.8      0.0        7.2       -         0       18,143    88.0        101,005
 =====  =========  ============  ========  =========  =======  ========  ======  ========  ==========  =========
 
 R11 is release 1.0's commit built again to detailed route from an empty
@@ -78,7 +83,8 @@ R11's routed database with flow/eco.tcl, flow/trim.tcl and the settings of
 the commit that adds runs/r11_eco_trial.rst (the trim with a setup margin
 of 20 ps). R12 and R13 build the split select nets to global route on 6
 threads. R14 is release 1.1's ``make signoff`` from an empty build folder
-at eb77685, in progress (runs/r14_release_run.rst).
+at eb77685, continued in a second session from the kept build folder; it
+ended SIGNOFF FAIL on clocks (runs/r14_release_run.rst).
 
 R10 is ``make signoff`` in a fresh clone with an empty build folder:
 synthesis to detailed route at 10b1a02, whose first ECO round was stopped

@@ -11,7 +11,7 @@ Routed layout of run R10, final database (cells coloured by unit where their nam
 filter green, command pink, tap moments light blue, normalizer blue, ingest and snapshot buffer yellow, gates flattened
 by synthesis grey; SRAMs dark with their pin edge in red).
 
-## Status: release 1.0, with release 1.1 in work
+## Status: release 1.0 signed off; release 1.1 built and not signed off
 
 Release 1.0 (commit 566525f, run R10) is the block's **signed-off** release, and it stays buildable as it is. The
 full `signoff run` on R10's routed GDS (both modes, SS, TT and FF; the block is one level, so this is also its flat
@@ -20,8 +20,8 @@ record` at commit 4f1fbef, whose inputs to `make signoff` equal the release's, a
 passed. `signoff run --release` on the same build ended `SIGNOFF PASS weiser_cte: 28 passed` with the record check
 20 of 20.
 
-Release 1.1 recovers timing margin at its causes and changes no function or interface. Landed so far, and not yet
-built to sign-off:
+Release 1.1 recovers timing margin at its causes and changes no function or interface. Landed, and built to
+sign-off in run R14, which failed (below):
 
 * Wide select nets split in the RTL (13df29d, bc19626): the leaf scale multipliers' Booth selects, the window shift
   select, the filter's leaf queue read and the integrator's lookup selects come from copies of at most about 24
@@ -36,14 +36,20 @@ built to sign-off:
 * The counter wrap testbench takes all seven status counters past 65,536.
 * The Liberty check also times the budgets with no widening (the model's earliest clock tree path).
 
-Open for release 1.1: the clean `make signoff` from an empty build at one commit, with setup at least +25 ps at SS,
-hold at least +10 ps at FF and global route and ECO each within 5 ps of their routed extractions. That run, R14, was
-started at commit eb77685, which holds every input of `make signoff` that has landed, and it had not ended when
-this README was written (runs/r14_release_run.rst). In the ECO trial on release 1.0's routed database the ECO's
-estimate fell 12.7 ps of setup and 5.3 ps of hold at FF to its routed extraction (release 1.0: 55 ps of setup), so
-the 5 ps target is not met there, and the trim took it to +20.0 ps at SS and +13.3 ps at FF
-(runs/r11_eco_trial.rst). The estimate figures measured so far are in runs/runs.rst (R11 to R13). The lock check
-passes with the bench locked, and nothing is in a pending list.
+Release 1.1 is **not signed off**. Its clean `make signoff` from an empty build folder, run R14 at commit eb77685
+(continued from the kept build folder in a second session, the stage hashes in runs/r14_release_run.rst), ended
+`SIGNOFF FAIL weiser_cte: 26 passed; failed: clocks`: port skew 45.5 ps against 44.4 ps at SS at one filter port
+register (+47.8 ps from the mean, own clock report limit 30 ps) and 14 clock pins at 103 ps of slew at TT against
+60 ps. Both come from the ECO's clock-slew repair, which put a buffer in front of each of 383 flop clock pins after
+the routed tree showed 274 pins over 60 ps. Setup ended at +12.8 ps at SS and hold at +7.2 ps at FF, under the
+release's +25 ps and +10 ps; every other sign-off check and own check passed, the Liberty check with both
+references. Global route read 14.6 ps better than the routed extraction (release 1.0: 31.2 ps; the leaf lookup
+select into the operand registers, not yet split, carries the 20 worst paths), and the ECO's estimate 13.8 ps better
+(release 1.0: 55.3 ps; 4- to 15-load nets that the ECO changed and the router lengthened). Both miss the 5 ps target.
+The ECO added 8,150 hold buffers; R14 holds 12,175 (887.6 um2) against release 1.0's 4,911 (358.0 um2). These items
+are in signoff/pending with their figures, and runs/r14_release_run.rst gives the traces and what would close
+them. runs/signoff.csv keeps release 1.0's figures. The lock check passes with the bench locked, and tb/pending is
+not used.
 
 The table lists the specification's targets against the figures measured on run R10 (runs/r10_clean_rebuild.rst),
 whose final database was built by synthesis to detailed route at commit 10b1a02 and by the ECO and every later stage
@@ -107,7 +113,7 @@ with pytest and docutils, and the `signoff` command, which is the project's sign
 | `make test` | the test command of CI: model tests, `signoff --only lock,design,bench,coverage,mutants`, the four-state simulation, the flow through placement, the floorplan check and `signoff --early` on the placed database |
 | `make finish` | RTL to GDS and the hand-off views in `build/flow` (synth, floorplan, pdn, place, cts, grt, route, eco, trim, finish); the eco stage runs rounds of extraction and repair on the routed database, each routing again the nets around its changes on the kept guides (every signal net when that stops on DRT-1231), until a round finds nothing to repair or `ECO_ROUNDS` (one) have run; the trim stage then changes cell flavours only (no cell moves, no wire changes) for late port registers, setup and hold margin |
 | `make views` | `make finish`, then the SDC of modes func and shift from the final database |
-| `make signoff` | `make views`, the full `signoff run`, and the own checks: clock report at SS, TT and FF (fails on a port register over 30 ps from the mean arrival), leaf loop slack (fails below zero), scan shift through every chain, four-state simulation, floorplan check on the final database, and the checks of the abstract LEF, the Liberty models and the hand-off netlist; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. R10 took 141 minutes to the routed database (synthesis 1, placement 8, tree 9, global route 22, detailed route 100), 100 for the ECO round, 4 for the trim, 7 for finish and about 25 for sign-off and the own checks on 8 threads; each detailed route peaks at about 34 GB. Start it in the background |
+| `make signoff` | `make views`, the full `signoff run`, and the own checks: clock report at SS, TT and FF (fails on a port register over 30 ps from the mean arrival), leaf loop slack (fails below zero), scan shift through every chain, four-state simulation, floorplan check on the final database, and the checks of the abstract LEF, the Liberty models and the hand-off netlist; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. R10 took 141 minutes to the routed database (synthesis 1, placement 8, tree 9, global route 22, detailed route 100), 100 for the ECO round, 4 for the trim, 7 for finish and about 25 for sign-off and the own checks on 8 threads; each detailed route peaks at about 34 GB. R14 (release 1.1, this commit's flow) took 37 minutes to global route, 108 for the detailed route, 115 for the ECO round (37 GB) and about 45 for trim, finish, sign-off and the own checks; it ends `SIGNOFF FAIL` on clocks and `make signoff` exits 1 (status above). Start it in the background |
 | `make picture` | the layout picture of the final database (`runs/layout.png`) |
 | `python3 tests/gen_cases.py` | regenerates the bench vectors in `tests/cases/` from the reference model |
 
