@@ -119,8 +119,8 @@ with pytest and docutils, and the `signoff` command, which is the project's sign
 
 DEVELOPERS.md describes the build folder, long runs and continuing a run that stopped, and the estimate studies.
 
-`.ci/run` installs what it needs and calls `make test`; from a clean clone with an empty HOME it passed in 1,036 s at
-commit eb77685 on the 15-core build machine, with another 8-thread flow run beside it. A stage runs
+`.ci/run` installs what it needs and calls `make test`; from a clean clone with an empty HOME it passed in 1,113 s at
+commit a4091e0 on the 15-core build machine (later commits change documents only). A stage runs
 again only when the content of its inputs changes. `THREADS` (default 8) pins the thread count. `build/`
 may be a link to a cache folder.
 
