@@ -84,7 +84,7 @@ record per cycle. Gaps (``rec_tvalid`` low) are allowed.
 ``rpt_`` holds ``rpt_tdata``, ``rpt_tlast`` and ``rpt_tvalid`` stable until
 the word is taken. No word is lost or repeated whatever the pattern of
 ``rpt_tready``, including ``rpt_tready`` held low for any time. With
-``rpt_tready`` held low the block holds at most 133 words, 128 in the report
+``rpt_tready`` held low the block holds at most 127 words, 122 in the report
 queue, 4 in the drain buffer and 1 in the output register.
 
 ``corr_`` is valid-only. ``corr_valid`` is high for exactly one cycle per
@@ -152,11 +152,11 @@ subcarrier is sent more than once in a set, the last packet for it decides.
 The block holds two snapshot buffers. After reset ingest fills buffer A.
 When a set closes, its buffer is handed to the tap-moment datapath and
 ingest fills the other buffer, which starts with no subcarrier valid. The
-datapath reads a set in 512 cycles, and it can take longer while a burst of
-leaf closes holds up the filter unit. If the other buffer is still being
-read, ``snap_tready`` stays low until it is released, so a source is
-stalled only when it sends sets faster than the datapath reads them
-(Weiser-CTE Specification, section 5.1).
+datapath reads a set in 512 cycles, also while a burst of leaf closes holds
+up the filter unit. If the other buffer is still being read, ``snap_tready``
+stays low until it is released, so a source is stalled only when it sends
+sets faster than the datapath reads them (Weiser-CTE Specification,
+section 5.1).
 
 Command packets
 ===============
@@ -209,10 +209,11 @@ at least two edges after its final word is accepted, and a SET_MAP about 18
 cycles after, because its derived values are computed first. It executes
 only when the acknowledgment of the previous command has been written to
 the report queue and at least 8 queue words are free, and a READ_STATE holds
-the next command until its word has been read. A command always executes
-before its acknowledgment appears on ``rpt_``. While a command waits, the
-block takes the words of the following packet up to its last word and one
-word more, and then ``cmd_tready`` falls.
+the next command until its word has been read. With ``rpt_tready`` high, a
+READ_STATE is acknowledged within 218 cycles of its final word. A command
+always executes before its acknowledgment appears on ``rpt_``. While a
+command waits, the block takes the words of the following packet up to its
+last word and one word more, and then ``cmd_tready`` falls.
 
 Report stream
 =============
@@ -320,7 +321,9 @@ Index  Counts
 
 Each subcarrier of a closed set is counted once in counter 1, 2 or 3. A
 subcarrier with a short, long or missing packet is counted in counter 2
-only, whatever its energy.
+only, whatever its energy. A subcarrier is counted in counter 2 or 3 when
+the normalizer finishes it and in counter 1 when the filter unit takes its
+result, in index order.
 
 READ_STATUS returns the counter as it stands at the edge at which the
 command executes. Events counted before that edge are included and later
@@ -359,9 +362,9 @@ saturated to 32 bits. Corrections appear in window-close order.
 Without contention ``corr_valid`` is high after the eighth edge counted from
 the edge that accepts the window's last record, whatever the snapshot
 traffic, against a limit of 10. Contention means an earlier leaf close still
-in the filter unit. A close that meets contention is served from the leaf
-queue and may take longer. The steps are listed in the Weiser-CTE
-Specification, section 5.3.
+in the filter unit, which it leaves at most 32 cycles after its correction.
+A close that meets contention is served from the leaf queue and may take
+longer. The steps are listed in the Weiser-CTE Specification, section 5.3.
 
 Ordering and collisions
 =======================

@@ -333,9 +333,10 @@ all four words of a close that was not claimed. Each entry has its own clock
 gate. A queued close gives its correction two cycles after its timing word
 is computed. A close with its report enable set gives its report one cycle
 after its signal word is computed, with the y values just written. A close
-that met a full queue would be dropped, but this cannot happen, because each
-leaf needs at least 32 records per window and the queue retires at least one
-close per 16 cycles.
+that met a full queue would be dropped, but this cannot happen, because with
+records in round-robin order a leaf closes at most once per 512 records, and
+the queue retires a close at least every 18 cycles, so 16 closes leave it
+within 288 cycles.
 
 Subcarrier results wait in a holding register. The filter unit takes a
 result only after the clear, and it takes the k of the subcarrier's leaf in
@@ -367,9 +368,9 @@ passes an earlier update's write of the same word.
 #. READ_STATE reads, one at a time.
 
 When 16 leaves close in one round, the last correction leaves 114 cycles
-after its record without snapshot traffic and 250 cycles after it with
-subcarrier updates at the LANES = 4 rate. Subcarrier results then wait up to
-17 cycles for ``sc_ready``.
+after its record without snapshot traffic and up to 265 cycles after it with
+subcarrier updates at the LANES = 4 rate (183 at LANES = 2). Subcarrier
+results then wait up to 17 cycles for ``sc_ready``.
 
 After reset the unit writes zeros to all 256 words in address order and then
 raises ``clear_done``.
@@ -434,9 +435,10 @@ even with every leaf reporting. At most 122 words are taken at
 any time, 120 and the 2 of an acknowledgment.
 
 A READ_STATE acknowledgment is written only after its read, which can wait
-behind a 16-leaf burst. Its 2 words were taken when the command executed, so
-reports admitted in the meantime cannot use them and the acknowledgment
-always finds room.
+behind a 16-leaf burst (the limit is given in the Weiser-CTE Interface,
+section 6, and is 297 cycles at LANES = 4). Its 2 words were taken when the
+command executed, so reports admitted in the meantime cannot use them and
+the acknowledgment always finds room.
 
 Leaf reports enter a one-entry staging register in front of the queue. A
 staged report is written within 5 cycles, its 3 words behind at most the
@@ -451,9 +453,9 @@ derives ``rpt_tlast`` from the type byte of each header word. ``rpt_tready``
 drives the load of the ``rpt_`` output register and the pop of the drain
 buffer directly, because a source cannot hold ``tvalid`` and advance on a
 registered ``tready`` without repeating or losing a word. With
-``rpt_tready`` held low the block stores 128 + 4 + 1 words. ``rpt_tdata`` has
-no reset, while ``rpt_tvalid`` and ``rpt_tlast`` have one. The command unit
-holds 67 clock gates.
+``rpt_tready`` held low the block keeps every word (Weiser-CTE Interface,
+section 3). ``rpt_tdata`` has no reset, while ``rpt_tvalid`` and
+``rpt_tlast`` have one. The command unit holds 67 clock gates.
 
 Memories
 ========
@@ -478,8 +480,8 @@ register (the integrator's operand register). The chip enable is forced off
 while ``scan_en`` is high. The macros have a 218 ps read access and 50 ps
 setup and hold in a typical-only view, so they carry a 10% derate and
 figures that depend on them are estimates. No output depends on the power-up
-contents of a macro, because the snapshot banks are read only where the
-valid mask says they were written, the report queue only where it was
+contents of a macro, because the sums of a subcarrier whose valid bit is
+clear are replaced by zeros, the report queue is read only where it was
 written, and the filter state is cleared after reset.
 
 Budgets
@@ -499,6 +501,9 @@ records                       1 per cycle             1 per cycle
 subcarrier snapshots          1 per 32 cycles         1 per 16 cycles
 snapshot sets (16)            1 per 512 cycles        1 per 256 cycles
 ============================  ======================  ======================
+
+At LANES = 4 a set that meets a 16-leaf burst takes up to 271 cycles; at
+LANES = 2 a set always takes 512.
 
 Filter-state port
 -----------------
