@@ -193,6 +193,5 @@ freeze, and the fixes of C1 and C2 are the RTL changes made since.
        ``LANES = 4`` snapshot rate only.
      - minor
      - Measured at ``LANES = 2``: 150 to 183 cycles from the last closing
-       record to the last correction, 154 typical, against a bench bound of
-       249 (16 closes at one per 16 cycles, less 15, plus 8).
+       record to the last correction, 154 typical, against a bench bound of 249.
      - bench ``latency`` (four bursts at different snapshot phases)

@@ -210,10 +210,11 @@ cycles after, because its derived values are computed first. It executes
 only when the acknowledgment of the previous command has been written to
 the report queue and at least 8 queue words are free, and a READ_STATE holds
 the next command until its word has been read. With ``rpt_tready`` high, a
-READ_STATE is acknowledged within 218 cycles of its final word. A command
-always executes before its acknowledgment appears on ``rpt_``. While a
-command waits, the block takes the words of the following packet up to its
-last word and one word more, and then ``cmd_tready`` falls.
+READ_STATE is acknowledged within 218 cycles of its final word, or by edge
+B + 299 (section 13) if that is later, because reads wait for the clear
+after reset. A command always executes before its acknowledgment appears on
+``rpt_``. While a command waits, the block takes the words of the following
+packet up to its last word and one word more, and then ``cmd_tready`` falls.
 
 Report stream
 =============
