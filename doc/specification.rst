@@ -803,6 +803,37 @@ queue full. The bench takes the number of kept reports from the first drain
 and fails if the second fill keeps a different number. The number of
 ``corr_valid`` cycles must equal the closes at every read.
 
+A third testbench (``tests/queue_space_tb.sv``) checks the queue accounting
+of the command unit at the ports. ``rpt_tready`` is held low from an empty
+queue, and the drain then reads 5 words ahead of the sink, 4 in reads in
+flight and its flop buffer and 1 in the ``rpt_`` output register. Records
+flow while the queue fills, so each READ_STATUS of counter 0 shows the edge
+at which it executed: one that must execute at once must do so within 50
+cycles, and one that must wait only after ``rpt_tready`` rises 200 cycles
+later. The bench has two runs, of about 7,000 cycles together, and is run by
+the coverage and mutants checks as an extra bench.
+
+==================  ===========================================================
+Run                 Content and checks
+==================  ===========================================================
+``+test=reports``   16 leaves of one subcarrier each report at w = 5. The
+                    queue is filled twice, each time until 64 more windows
+                    have closed, and exactly 41 reports must leave ahead of
+                    the first READ_STATUS answer each time. From an empty
+                    queue report 41 finds 115 words taken and report 42
+                    finds 118, and two READ_STATUS must then execute at once
+                    (118 and 120 words taken) and a third must wait (122).
+                    Behind two one-word acknowledgments report 41 finds 117,
+                    the most at which a report is admitted, and report 42
+                    finds 120; a READ_STATUS must then execute at once and
+                    the next one wait. Counter 4 must read the closes less
+                    the reports delivered.
+``+test=commands``  125 SET_REPORT leave 120 words taken, the most at which
+                    a command executes: a READ_STATUS must execute at once
+                    and the next one (122 taken) wait. Then 126 SET_REPORT
+                    leave 121, and a READ_STATUS must wait.
+==================  ===========================================================
+
 One fault remains out of the testbenches' reach. The chip enable of a
 snapshot bank stuck high (``u_snapshot.u_bank_b_lo.chip_enable``) only adds
 reads while the bank is idle. Their data reaches the lanes only on beats

@@ -120,6 +120,13 @@ top      = "counter_wrap_tb"
 files    = ["tests/counter_wrap_tb.sv"]
 plusargs = ["+test=records", "+test=updated", "+test=invalid", "+test=zero", "+test=rejects"]
 
+# Report queue space with rpt_tready held low: the reports kept, the drops
+# counted and the commands that execute on a full queue (about 7,000 cycles)
+[[extra_bench]]
+top      = "queue_space_tb"
+files    = ["tests/queue_space_tb.sv"]
+plusargs = ["+test=reports", "+test=commands"]
+
 # ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
